@@ -1,0 +1,267 @@
+// clk-domain register file and configuration apply
+
+module hsc_ctrl_regs (
+  input  logic         clk,
+  input  logic         rst,
+  input  logic         reg_write,
+  input  logic [9:0]   reg_address,
+  input  logic [31:0]  reg_write_data,
+  output logic [31:0]  reg_read_data,
+  output logic [31:0]  count,
+  output logic [7:0]   tile_enable,
+  output logic [7:0]   tile_adapt,
+  output logic [7:0]   tile_tone,
+  output logic [7:0]   tile_clear,
+  output logic [31:0]  tile_order,
+  output logic [31:0]  tile_shift,
+  output logic [1:0]   trk_enable,
+  output logic [5:0]   trk_tile,
+  output logic [9:0]   trk_kp,
+  output logic [9:0]   trk_ki,
+  output logic [1:0]   trk_load,
+  output logic [63:0]  trk_load_value,
+  output logic         fft_start,
+  output logic         fft_target,
+  output logic         fft_seed,
+  output logic [5:0]   fft_window,
+  output logic         snap_timer_en,
+  output logic [3:0]   snap_period,
+  output logic         snap_request,
+  input  logic [63:0]  trk_freq,
+  input  logic         fft_busy,
+  input  logic         fft_overrun,
+  input  logic         fft_valid,
+  input  logic [9:0]   fft_bin,
+  input  logic [31:0]  fft_peak,
+  input  logic [7:0]   snap_ptr,
+  input  logic [287:0] coef
+);
+
+  // Word addresses
+  localparam logic [9:0] COUNT_WORD      = 10'd4;
+  localparam logic [9:0] APPLY_AT_WORD   = 10'd5;
+  localparam logic [9:0] APPLY_WORD      = 10'd6;
+  localparam logic [9:0] STATUS_WORD     = 10'd7;
+  localparam logic [9:0] TILE_CFG_WORD   = 10'd8;
+  localparam logic [9:0] TRK_CFG_WORD    = 10'd16;
+  localparam logic [9:0] TRK_FREQ_WORD   = 10'd18;
+  localparam logic [9:0] FFT_CTRL_WORD   = 10'd20;
+  localparam logic [9:0] FFT_RESULT_WORD = 10'd21;
+  localparam logic [9:0] FFT_PEAK_WORD   = 10'd22;
+  localparam logic [9:0] SNAP_CTRL_WORD  = 10'd24;
+  localparam logic [9:0] SNAP_PTR_WORD   = 10'd25;
+
+  logic [31:0] count_next;
+  logic [31:0] apply_at;
+  logic        armed;
+  logic        apply;
+  logic        overrun;
+
+  logic        write_apply_at;
+  logic        write_apply;
+  logic        write_status;
+  logic [7:0]  write_tile;
+  logic [1:0]  write_tracker;
+  logic [1:0]  write_frequency;
+  logic        write_fft;
+  logic        write_snap;
+
+  // Staged copies, and their values after this cycle's write
+  logic [11:0] tile_staged [8];
+  logic [11:0] tile_written [8];
+  logic [13:0] tracker_staged [2];
+  logic [13:0] tracker_written [2];
+  logic [31:0] frequency_staged [2];
+  logic [1:0]  load_pending;
+  logic [1:0]  load_written;
+  logic [8:0]  fft_staged;
+  logic [8:0]  fft_written;
+  logic [5:0]  snap_staged;
+  logic [5:0]  snap_written;
+
+  // Place the tracker fields in their register word
+  function automatic logic [31:0] tracker_image(input logic [13:0] fields);
+    return {11'd0, fields[13:9], 3'd0, fields[8:4], 4'd0, fields[3:0]};
+  endfunction
+
+  // Decode writes
+  assign write_apply_at = reg_write & (reg_address == APPLY_AT_WORD);
+  assign write_apply    = reg_write & (reg_address == APPLY_WORD);
+  assign write_status   = reg_write & (reg_address == STATUS_WORD);
+  assign write_fft      = reg_write & (reg_address == FFT_CTRL_WORD);
+  assign write_snap     = reg_write & (reg_address == SNAP_CTRL_WORD);
+
+  for (genvar t = 0; t < 8; t++) begin : g_tile_write
+    assign write_tile[t] = reg_write & (reg_address == TILE_CFG_WORD + 10'(t));
+  end
+
+  for (genvar a = 0; a < 2; a++) begin : g_tracker_write
+    assign write_tracker[a]   = reg_write & (reg_address == TRK_CFG_WORD + 10'(a));
+    assign write_frequency[a] = reg_write & (reg_address == TRK_FREQ_WORD + 10'(a));
+  end
+
+  // Count samples
+  assign count_next = count + 32'd1;
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      count <= '0;
+    else
+      count <= count_next;
+  end
+
+  // Apply on the edge into COUNT == APPLY_AT, or right after a NOW write
+  assign apply = (armed & (count_next == apply_at)) | (write_apply & reg_write_data[1]);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      apply_at <= '0;
+      armed    <= 1'b0;
+    end else begin
+      if (write_apply_at)
+        apply_at <= reg_write_data;
+      if (write_apply)
+        armed <= reg_write_data[0] & ~reg_write_data[1];
+      else if (apply)
+        armed <= 1'b0;
+    end
+  end
+
+  // Merge this cycle's writes into the staged values
+  // An apply takes the value that the staged register holds from the apply cycle on.
+  always_comb begin
+    for (int t = 0; t < 8; t++) begin
+      tile_written[t] = write_tile[t] ? reg_write_data[11:0] : tile_staged[t];
+    end
+    for (int a = 0; a < 2; a++) begin
+      if (write_tracker[a])
+        tracker_written[a] = {reg_write_data[20:16], reg_write_data[12:8], reg_write_data[3:0]};
+      else
+        tracker_written[a] = tracker_staged[a];
+    end
+    load_written = load_pending | write_frequency;
+    fft_written  = write_fft ? {reg_write_data[13:8], reg_write_data[2:0]} : fft_staged;
+    snap_written = write_snap ? {reg_write_data[11:8], reg_write_data[1:0]} : snap_staged;
+  end
+
+  // Update staged registers, clearing the one-shot bits at an apply
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      for (int t = 0; t < 8; t++) begin
+        tile_staged[t] <= '0;
+      end
+      for (int a = 0; a < 2; a++) begin
+        tracker_staged[a]   <= '0;
+        frequency_staged[a] <= '0;
+      end
+      load_pending <= 2'd0;
+      fft_staged   <= '0;
+      snap_staged  <= '0;
+    end else begin
+      for (int t = 0; t < 8; t++) begin
+        tile_staged[t]    <= tile_written[t];
+        tile_staged[t][3] <= tile_written[t][3] & ~apply;
+      end
+      for (int a = 0; a < 2; a++) begin
+        tracker_staged[a] <= tracker_written[a];
+        if (write_frequency[a])
+          frequency_staged[a] <= reg_write_data;
+      end
+      load_pending   <= load_written & {2{~apply}};
+      fft_staged     <= fft_written;
+      fft_staged[0]  <= fft_written[0] & ~apply;
+      snap_staged    <= snap_written;
+      snap_staged[1] <= snap_written[1] & ~apply;
+    end
+  end
+
+  // Move staged values to the active registers, pulses for one cycle
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      tile_enable   <= '0;
+      tile_adapt    <= '0;
+      tile_tone     <= '0;
+      tile_clear    <= '0;
+      tile_order    <= '0;
+      tile_shift    <= '0;
+      trk_enable    <= '0;
+      trk_tile      <= '0;
+      trk_kp        <= '0;
+      trk_ki        <= '0;
+      trk_load      <= '0;
+      fft_start     <= 1'b0;
+      fft_target    <= 1'b0;
+      fft_seed      <= 1'b0;
+      fft_window    <= '0;
+      snap_timer_en <= 1'b0;
+      snap_period   <= '0;
+      snap_request  <= 1'b0;
+    end else begin
+      for (int t = 0; t < 8; t++) begin
+        tile_clear[t] <= apply & tile_written[t][3];
+        if (apply) begin
+          tile_enable[t]       <= tile_written[t][0];
+          tile_adapt[t]        <= tile_written[t][1];
+          tile_tone[t]         <= tile_written[t][2];
+          tile_order[4*t +: 4] <= tile_written[t][7:4];
+          tile_shift[4*t +: 4] <= tile_written[t][11:8];
+        end
+      end
+      for (int a = 0; a < 2; a++) begin
+        trk_load[a] <= apply & load_written[a];
+        if (apply) begin
+          trk_enable[a]      <= tracker_written[a][0];
+          trk_tile[3*a +: 3] <= tracker_written[a][3:1];
+          trk_kp[5*a +: 5]   <= tracker_written[a][8:4];
+          trk_ki[5*a +: 5]   <= tracker_written[a][13:9];
+        end
+      end
+      fft_start    <= apply & fft_written[0];
+      snap_request <= apply & snap_written[1];
+      if (apply) begin
+        fft_target    <= fft_written[1];
+        fft_seed      <= fft_written[2];
+        fft_window    <= fft_written[8:3];
+        snap_timer_en <= snap_written[0];
+        snap_period   <= snap_written[5:2];
+      end
+    end
+  end
+
+  // The tracker samples the staged frequency only in the load cycle
+  assign trk_load_value = {frequency_staged[1], frequency_staged[0]};
+
+  // Keep FFT_OVERRUN until written with a one
+  always_ff @(posedge clk) begin
+    if (rst)
+      overrun <= 1'b0;
+    else
+      overrun <= (overrun & ~(write_status & reg_write_data[1])) | fft_overrun;
+  end
+
+  // Select the read word
+  always_comb begin
+    reg_read_data = '0;
+    case (reg_address)
+      COUNT_WORD:      reg_read_data = count;
+      APPLY_AT_WORD:   reg_read_data = apply_at;
+      APPLY_WORD:      reg_read_data = {31'd0, armed};
+      STATUS_WORD:     reg_read_data = {29'd0, fft_valid, overrun, fft_busy};
+      FFT_CTRL_WORD:   reg_read_data = {18'd0, fft_staged[8:3], 5'd0, fft_staged[2:0]};
+      FFT_RESULT_WORD: reg_read_data = {15'd0, fft_valid, 6'd0, fft_bin};
+      FFT_PEAK_WORD:   reg_read_data = fft_peak;
+      SNAP_CTRL_WORD:  reg_read_data = {20'd0, snap_staged[5:2], 6'd0, snap_staged[1:0]};
+      SNAP_PTR_WORD:   reg_read_data = {24'd0, snap_ptr};
+      default:         reg_read_data = '0;
+    endcase
+    if (reg_address[9:3] == 7'd1)
+      reg_read_data = {20'd0, tile_staged[reg_address[2:0]]};
+    if (reg_address[9:1] == 9'd8)
+      reg_read_data = tracker_image(tracker_staged[reg_address[0]]);
+    if (reg_address[9:1] == 9'd9)
+      reg_read_data = trk_freq[32*reg_address[0] +: 32];
+    if (reg_address[9:4] == 6'd2)
+      reg_read_data = 32'($signed(coef[18*reg_address[3:0] +: 18]));
+  end
+
+endmodule

@@ -1,0 +1,45 @@
+include = "signoff/hsc_top.limits.toml"
+design = "design.json"
+patience = 6
+
+[files]
+synth = "build/hsc_top/synth.v"
+odb = "build/hsc_top/final.odb"
+gds = "build/hsc_top/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/hsc_top_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/hsc_top_shift.sdc"]
+
+# Drivers and loads, both modes
+[[timing.port]]
+name = "*"
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 10
+
+# Own models, since the kit's OR a write into the old word
+[[macro]]
+name = "fakeram_256x64"
+model = ["sim/fakeram_256x64.v"]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["sim/fakeram7_256x32.v"]
+
+# Hardened tile
+[[macro]]
+name = "hsc_tile"
+lef = "build/hsc_tile/hsc_tile.lef"
+gds = "build/hsc_tile/final.gds"
+lib = { slow = "build/hsc_tile/hsc_tile_ss.lib", fast = "build/hsc_tile/hsc_tile_ff.lib" }
+
+# Scan ports are added to chains in layout
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched after global placement"
