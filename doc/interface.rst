@@ -115,8 +115,10 @@ offset   name            type  fields
 =======  ==============  ====  ===================================================
 
 ``irq`` is ``|(IRQ_STATUS & IRQ_ENABLE)``, registered. Each status bit is set
-by an event from the ``clk`` domain, which crosses as a toggle. A W1C write in
-the same cycle as a new event leaves the bit set.
+by an event from the ``clk`` domain, which crosses as a toggle through a
+two-stage synchronizer, so ``irq`` rises four to six ``hclk`` cycles after the
+``clk`` side raises the event. A W1C write in the same cycle as a new event
+leaves the bit set.
 
 clk domain
 ~~~~~~~~~~
@@ -150,7 +152,8 @@ offset         name            type    fields
 
 A write to ``RING_LO`` is held in a buffer, and a write to ``RING_HI`` writes
 the whole entry from the buffer and the new high word. Firmware writes the low
-word first.
+word first. The buffer belongs to no entry, so a ``RING_HI`` write to another
+entry takes the last low word written.
 
 ``COUNT`` is the number of ``clk`` cycles since the domain's reset ended, as
 defined in the specification. It wraps at 2^32.
@@ -196,9 +199,9 @@ access during ``hclk`` reset                 ``ahb_hreadyout`` is high and the t
 ``hresetn`` while a ``clk``-domain request   the request completes in the ``clk`` domain with
 is pending                                   the values it was raised with; the slave waits
                                              for the handshake to go idle before the next one
-``rst_n`` while a transfer is open           the transfer ends with ERROR; a write may or may
-                                             not have been performed, and a register that it
-                                             wrote is reset anyway
+``rst_n`` while a transfer is open           ERROR if the ``clk`` side has not yet performed
+                                             it; a transfer already performed may complete
+                                             with OKAY, and a register that it wrote is reset
 ===========================================  ===================================================
 
 The data banks of the FFT are not mapped on the control port.

@@ -427,7 +427,8 @@ coefficient is zero after reset.
 A reset of one domain alone
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-While the ``clk`` domain is in reset, ``dout_valid`` and ``dout_data`` are zero,
+While the ``clk`` domain is in reset, and in ``COUNT`` 0 to 3 after it, while
+the pipeline fills from reset, ``dout_valid`` and ``dout_data`` are zero,
 input samples are dropped, and an AHB-Lite access to a ``clk``-domain address
 gets an ERROR response. The contents of the SRAMs are kept, and every register
 of the domain returns to its reset value: tiles disabled, coefficients zero,

@@ -21,6 +21,19 @@ name = "*"
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 10
 
+# Half the period on each side, since every tile port is registered at both ends
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.4444]
+output_ns = [0.0, 0.4444]
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+
 # Scan ports are added to chains in layout
 [[inserted]]
 hold = { scan_en = 0 }

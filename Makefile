@@ -1,0 +1,151 @@
+# Ricaurte-HSC implementation flow
+
+SHELL := /bin/bash
+.DELETE_ON_ERROR:
+.SUFFIXES:
+.DEFAULT_GOAL := tile
+
+# Tools and shared settings
+THREADS ?= 8
+export FLOW_HOME ?= /opt/orfs/flow
+export TMPDIR := /tmp
+export QT_QPA_PLATFORM := offscreen
+YOSYS ?= yosys
+OPENROAD ?= openroad
+STAMP := scripts/stamp.sh
+RUN_STAGE := scripts/run_stage.sh
+COMMON_TCL := $(sort $(wildcard flow/common/*.tcl))
+YOSYS_VERSION = $(shell $(YOSYS) -V)
+OPENROAD_VERSION = $(shell $(OPENROAD) -version)
+CLOCK_PS := 888.89
+
+# A stage reruns when the content of its inputs changes. Its stamp is
+# rebuilt on every run and rewritten only for a new hash.
+.PHONY: FORCE
+FORCE:
+
+# Read the design's top and files from its JSON once that exists
+design_field = $(shell python3 scripts/design_field.py $(1) $(2))
+
+# Tile sources
+TILE := hsc_tile
+TILE_DIR := build/$(TILE)
+TILE_JSON ?= designs/$(TILE).json
+ifneq ($(wildcard $(TILE_JSON)),)
+TILE_TOP ?= $(call design_field,$(TILE_JSON),top)
+TILE_FILES ?= $(call design_field,$(TILE_JSON),files)
+TILE_INCLUDES ?= $(call design_field,$(TILE_JSON),inc)
+TILE_DEFINES ?= $(call design_field,$(TILE_JSON),defines)
+else
+TILE_TOP ?= hsc_tile
+TILE_FILES ?= rtl/hsc_pkg.sv rtl/hsc_clock_gate.sv rtl/hsc_qw_rom.sv $(sort $(wildcard rtl/hsc_tile_*.sv)) rtl/hsc_tile.sv
+TILE_INCLUDES ?=
+TILE_DEFINES ?=
+endif
+
+# Tile settings
+# The ABC script named area maps for delay with sizing. With Booth
+# multipliers it left the tile 26 ps short of the clock before placement,
+# against 312 ps with the speed script.
+TILE_ABC ?= area
+TILE_SYNTH_ARGS ?= -booth
+TILE_UTILIZATION ?= 0.58
+TILE_MIN_HEIGHT ?= 86
+TILE_DENSITY ?= 0.65
+TILE_SDC := constraints/hsc_tile_func.sdc
+TILE_LOGS := $(TILE_DIR)/logs
+TILE_REPORTS := $(TILE_DIR)/reports
+TILE_STAMPS := $(TILE_DIR)/stamps
+TILE_ENV = THREADS=$(THREADS) HSC_TOP=$(TILE_TOP) HSC_REPORTS=$(TILE_REPORTS) HSC_SDC=$(TILE_SDC)
+
+.PHONY: tile tile-synth tile-floorplan tile-pdn tile-gpl tile-place clean-tile
+.PHONY: tile-bitslice-check tile-scan-check tile-bitslice-selftest
+tile: tile-place
+tile-synth: $(TILE_DIR)/synth.v
+tile-floorplan: $(TILE_DIR)/1_floorplan.odb
+tile-pdn: $(TILE_DIR)/2_pdn.odb
+tile-gpl: $(TILE_DIR)/3_1_gpl.odb
+tile-place: $(TILE_DIR)/3_place.odb
+
+# Synthesis
+$(TILE_STAMPS)/synth: FORCE
+	@$(STAMP) $@ $(TILE_FILES) flow/yosys/synth.tcl flow/common/platform.tcl scripts/synth_report.py -- \
+	  "top=$(TILE_TOP)" "inc=$(TILE_INCLUDES)" "defines=$(TILE_DEFINES)" "abc=$(TILE_ABC)" \
+	  "args=$(TILE_SYNTH_ARGS)" "clock=$(CLOCK_PS)" "yosys=$(YOSYS_VERSION)" "platform=$(FLOW_HOME)"
+
+$(TILE_DIR)/synth.v: $(TILE_STAMPS)/synth
+	@HSC_TOP=$(TILE_TOP) HSC_FILES="$(TILE_FILES)" HSC_INCLUDES="$(TILE_INCLUDES)" HSC_DEFINES="$(TILE_DEFINES)" \
+	  HSC_ABC=$(TILE_ABC) HSC_SYNTH_ARGS="$(TILE_SYNTH_ARGS)" HSC_CLOCK_PS=$(CLOCK_PS) \
+	  HSC_REPORTS=$(TILE_REPORTS) HSC_NETLIST=$@.partial \
+	  $(RUN_STAGE) synth $(TILE_LOGS)/1_synth.log $(YOSYS) -c flow/yosys/synth.tcl
+	@mv $@.partial $@
+	@python3 scripts/synth_report.py $(TILE_REPORTS)/synth_stat.txt $(TILE_REPORTS)/synth_cells.txt
+
+# Floorplan, scan swap, pins, taps and ties
+$(TILE_STAMPS)/floorplan: FORCE $(TILE_DIR)/synth.v
+	@$(STAMP) $@ $(TILE_DIR)/synth.v flow/tile/floorplan.tcl $(COMMON_TCL) $(TILE_SDC) \
+	  scripts/scan_swap.tcl scripts/scan_util.tcl -- \
+	  "utilization=$(TILE_UTILIZATION)" "height=$(TILE_MIN_HEIGHT)" "threads=$(THREADS)" "openroad=$(OPENROAD_VERSION)"
+
+$(TILE_DIR)/1_floorplan.odb: $(TILE_STAMPS)/floorplan
+	@$(TILE_ENV) HSC_NETLIST=$(TILE_DIR)/synth.v HSC_UTILIZATION=$(TILE_UTILIZATION) HSC_MIN_HEIGHT=$(TILE_MIN_HEIGHT) \
+	  HSC_OUT=$@ $(RUN_STAGE) floorplan $(TILE_LOGS)/2_floorplan.log $(OPENROAD) -no_init -exit flow/tile/floorplan.tcl
+
+# Power grid
+$(TILE_STAMPS)/pdn: FORCE $(TILE_DIR)/1_floorplan.odb
+	@$(STAMP) $@ $(TILE_DIR)/1_floorplan.odb flow/tile/pdn.tcl $(COMMON_TCL) -- \
+	  "threads=$(THREADS)" "openroad=$(OPENROAD_VERSION)"
+
+$(TILE_DIR)/2_pdn.odb: $(TILE_STAMPS)/pdn
+	@$(TILE_ENV) HSC_IN=$(TILE_DIR)/1_floorplan.odb HSC_OUT=$@ \
+	  $(RUN_STAGE) pdn $(TILE_LOGS)/3_pdn.log $(OPENROAD) -no_init -exit flow/tile/pdn.tcl
+
+# Bit-slice and global placement, scan stitching
+$(TILE_STAMPS)/gpl: FORCE $(TILE_DIR)/2_pdn.odb
+	@$(STAMP) $@ $(TILE_DIR)/2_pdn.odb flow/tile/global_place.tcl $(COMMON_TCL) $(TILE_SDC) \
+	  scripts/bitslice_place.tcl scripts/scan_stitch.tcl scripts/scan_util.tcl scripts/utilization.tcl -- \
+	  "density=$(TILE_DENSITY)" "threads=$(THREADS)" "openroad=$(OPENROAD_VERSION)"
+
+$(TILE_DIR)/3_1_gpl.odb: $(TILE_STAMPS)/gpl
+	@$(TILE_ENV) HSC_IN=$(TILE_DIR)/2_pdn.odb HSC_DENSITY=$(TILE_DENSITY) HSC_OUT=$@ \
+	  $(RUN_STAGE) gpl $(TILE_LOGS)/4_gpl.log $(OPENROAD) -no_init -exit flow/tile/global_place.tcl
+
+# Repair, detailed placement and reports
+$(TILE_STAMPS)/place: FORCE $(TILE_DIR)/3_1_gpl.odb
+	@$(STAMP) $@ $(TILE_DIR)/3_1_gpl.odb flow/tile/place.tcl $(COMMON_TCL) $(TILE_SDC) scripts/utilization.tcl -- \
+	  "threads=$(THREADS)" "openroad=$(OPENROAD_VERSION)"
+
+$(TILE_DIR)/3_place.odb: $(TILE_STAMPS)/place
+	@$(TILE_ENV) HSC_IN=$(TILE_DIR)/3_1_gpl.odb HSC_OUT=$@ \
+	  $(RUN_STAGE) place $(TILE_LOGS)/5_place.log $(OPENROAD) -no_init -exit flow/tile/place.tcl
+	@$(TILE_BITSLICE_CHECK)
+	@$(TILE_SCAN_CHECK)
+
+# Checks of the placed tile
+TILE_BITSLICE_CHECK = HSC_IN=$(TILE_DIR)/3_place.odb \
+  $(RUN_STAGE) bitslice-check $(TILE_LOGS)/6_bitslice_check.log $(OPENROAD) -no_init -exit scripts/bitslice_check.tcl \
+  && grep -E "^(Bit-slice|BITSLICE)" $(TILE_LOGS)/6_bitslice_check.log
+TILE_SCAN_CHECK = HSC_IN=$(TILE_DIR)/3_place.odb \
+  $(RUN_STAGE) scan-check $(TILE_LOGS)/7_scan_check.log $(OPENROAD) -no_init -exit scripts/scan_check.tcl \
+  && grep -E "^(Scan check|SCAN)" $(TILE_LOGS)/7_scan_check.log
+
+tile-bitslice-check: $(TILE_DIR)/3_place.odb
+	@$(TILE_BITSLICE_CHECK)
+
+tile-scan-check: $(TILE_DIR)/3_place.odb
+	@$(TILE_SCAN_CHECK)
+
+# Show that the bit-slice check rejects a moved register
+tile-bitslice-selftest: $(TILE_DIR)/3_place.odb
+	@scripts/bitslice_selftest.sh $(TILE_DIR)/3_place.odb
+
+clean-tile:
+	rm -rf $(TILE_DIR)
+
+# Top level
+-include flow/top/top.mk
+
+# Checks run on every landing
+.PHONY: ci
+ci:
+	@THREADS=$(THREADS) scripts/ci.sh
