@@ -395,7 +395,7 @@ Configuration apply
 
 Configuration is written over the control port into staged registers and
 becomes active all at once, either when ``COUNT`` equals ``APPLY_AT`` (an armed
-apply) or as soon as an ``APPLY`` write with ``NOW`` is performed in the
+apply) or in the cycle after an ``APPLY`` write with ``NOW`` is performed in the
 ``clk`` domain. An armed apply compares ``COUNT`` with the present
 ``APPLY_AT`` in every cycle, so rewriting ``APPLY_AT`` while armed moves it. A
 write with both ``ARM`` and ``NOW`` applies at once and leaves the block

@@ -55,6 +55,10 @@ module hsc_ctrl_regs (
   logic [31:0] apply_at;
   logic        armed;
   logic        apply;
+  logic        apply_hit;
+  logic        apply_now;
+  logic        armed_next;
+  logic [31:0] apply_at_next;
   logic        overrun;
 
   logic        write_apply_at;
@@ -110,20 +114,24 @@ module hsc_ctrl_regs (
       count <= count_next;
   end
 
-  // Apply on the edge into COUNT == APPLY_AT, or right after a NOW write
-  assign apply = (armed & (count_next == apply_at)) | (write_apply & reg_write_data[1]);
+  // Apply on the edge into COUNT == APPLY_AT, or one cycle after a NOW write
+  // The match is found a cycle early from the next values of ARM and APPLY_AT, so that
+  // the apply leaves a register and its fanout to every active register has a whole cycle.
+  assign apply_at_next = write_apply_at ? reg_write_data : apply_at;
+  assign armed_next    = write_apply ? (reg_write_data[0] & ~reg_write_data[1]) : (armed & ~apply);
+  assign apply         = apply_hit | apply_now;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      apply_at <= '0;
-      armed    <= 1'b0;
+      apply_at  <= '0;
+      armed     <= 1'b0;
+      apply_hit <= 1'b0;
+      apply_now <= 1'b0;
     end else begin
-      if (write_apply_at)
-        apply_at <= reg_write_data;
-      if (write_apply)
-        armed <= reg_write_data[0] & ~reg_write_data[1];
-      else if (apply)
-        armed <= 1'b0;
+      apply_at  <= apply_at_next;
+      armed     <= armed_next;
+      apply_hit <= armed_next & (count + 32'd2 == apply_at_next);
+      apply_now <= write_apply & reg_write_data[1];
     end
   end
 
