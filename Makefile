@@ -142,6 +142,73 @@ tile-bitslice-selftest: $(TILE_DIR)/3_place.odb
 clean-tile:
 	rm -rf $(TILE_DIR)
 
+# ---- Tile clock tree, routing, final layout and views ----
+TILE_VIEWS_SDC := constraints/hsc_tile_views.sdc
+TILE_SPEF := $(TILE_DIR)/final.spef
+
+.PHONY: tile-cts tile-route tile-final tile-views
+tile-cts: $(TILE_DIR)/4_cts.odb
+tile-route: $(TILE_DIR)/5_route.odb
+tile-final: $(TILE_DIR)/final.odb $(TILE_DIR)/final.gds
+tile-views: $(TILE_DIR)/$(TILE).lef $(TILE_DIR)/$(TILE)_ss.lib $(TILE_DIR)/$(TILE)_ff.lib
+
+# Clock tree, repair at both corners
+$(TILE_STAMPS)/cts: FORCE $(TILE_DIR)/3_place.odb
+	@$(STAMP) $@ $(TILE_DIR)/3_place.odb flow/tile/cts.tcl $(COMMON_TCL) $(TILE_SDC) scripts/utilization.tcl -- \
+	  "threads=$(THREADS)" "openroad=$(OPENROAD_VERSION)"
+
+$(TILE_DIR)/4_cts.odb: $(TILE_STAMPS)/cts
+	@$(TILE_ENV) HSC_IN=$(TILE_DIR)/3_place.odb HSC_OUT=$@ \
+	  $(RUN_STAGE) cts $(TILE_LOGS)/8_cts.log $(OPENROAD) -no_init -exit flow/tile/cts.tcl
+
+# Global and detailed routing, fill
+$(TILE_STAMPS)/route: FORCE $(TILE_DIR)/4_cts.odb
+	@$(STAMP) $@ $(TILE_DIR)/4_cts.odb flow/tile/route.tcl $(COMMON_TCL) $(TILE_SDC) scripts/utilization.tcl -- \
+	  "threads=$(THREADS)" "openroad=$(OPENROAD_VERSION)"
+
+$(TILE_DIR)/5_route.odb: $(TILE_STAMPS)/route
+	@$(TILE_ENV) HSC_IN=$(TILE_DIR)/4_cts.odb HSC_OUT=$@ \
+	  $(RUN_STAGE) route $(TILE_LOGS)/9_route.log $(OPENROAD) -no_init -exit flow/tile/route.tcl
+	@grep -E "GRT-0096|^Total|DRT-0199|Router violations|slvt_pct" $(TILE_LOGS)/9_route.log | tail -n 8
+
+# Final database, GDS, parasitics and sign-off timing, then the checks
+$(TILE_STAMPS)/final: FORCE $(TILE_DIR)/5_route.odb
+	@$(STAMP) $@ $(TILE_DIR)/5_route.odb flow/tile/finish.tcl $(COMMON_TCL) $(TILE_SDC) scripts/utilization.tcl \
+	  scripts/bitslice_check.tcl scripts/bitslice_place.tcl scripts/scan_check.tcl scripts/scan_util.tcl -- \
+	  "threads=$(THREADS)" "openroad=$(OPENROAD_VERSION)" "klayout=$(shell klayout -v)"
+
+$(TILE_DIR)/final.odb: $(TILE_STAMPS)/final
+	@$(TILE_ENV) HSC_IN=$(TILE_DIR)/5_route.odb HSC_OUT=$@ HSC_GDS=$(TILE_DIR)/final.gds \
+	  $(RUN_STAGE) final $(TILE_LOGS)/10_final.log $(OPENROAD) -no_init -exit flow/tile/finish.tcl
+	@HSC_IN=$@ $(RUN_STAGE) bitslice-check-final $(TILE_LOGS)/11_bitslice_check_final.log \
+	  $(OPENROAD) -no_init -exit scripts/bitslice_check.tcl \
+	  && grep -E "^(Bit-slice|BITSLICE)" $(TILE_LOGS)/11_bitslice_check_final.log
+	@HSC_IN=$@ $(RUN_STAGE) scan-check-final $(TILE_LOGS)/12_scan_check_final.log \
+	  $(OPENROAD) -no_init -exit scripts/scan_check.tcl \
+	  && grep -E "^(Scan check|SCAN)" $(TILE_LOGS)/12_scan_check_final.log
+
+$(TILE_DIR)/final.gds $(TILE_SPEF): $(TILE_DIR)/final.odb ;
+
+# Abstract and timing views, one corner a session
+$(TILE_STAMPS)/views: FORCE $(TILE_DIR)/final.odb
+	@$(STAMP) $@ $(TILE_DIR)/final.odb $(TILE_SPEF) flow/tile/views.tcl $(COMMON_TCL) $(TILE_VIEWS_SDC) -- \
+	  "threads=$(THREADS)" "openroad=$(OPENROAD_VERSION)"
+
+TILE_VIEWS_ENV = THREADS=$(THREADS) HSC_IN=$(TILE_DIR)/final.odb HSC_SPEF=$(TILE_SPEF) HSC_VIEWS_SDC=$(TILE_VIEWS_SDC)
+
+$(TILE_DIR)/$(TILE).lef: $(TILE_STAMPS)/views
+	@$(TILE_VIEWS_ENV) HSC_CORNER=slow HSC_LEF=$@ \
+	  $(RUN_STAGE) abstract $(TILE_LOGS)/13_abstract.log $(OPENROAD) -no_init -exit flow/tile/views.tcl
+
+$(TILE_DIR)/$(TILE)_ss.lib: $(TILE_STAMPS)/views
+	@$(TILE_VIEWS_ENV) HSC_CORNER=slow HSC_LIB=$@ \
+	  $(RUN_STAGE) views-ss $(TILE_LOGS)/14_views_ss.log $(OPENROAD) -no_init -exit flow/tile/views.tcl
+
+$(TILE_DIR)/$(TILE)_ff.lib: $(TILE_STAMPS)/views
+	@$(TILE_VIEWS_ENV) HSC_CORNER=fast HSC_LIB=$@ \
+	  $(RUN_STAGE) views-ff $(TILE_LOGS)/15_views_ff.log $(OPENROAD) -no_init -exit flow/tile/views.tcl
+# ---- end of tile clock tree, routing, final layout and views ----
+
 # Top level
 -include flow/top/top.mk
 

@@ -1,0 +1,126 @@
+Runs
+====
+
+Every run that decided something is in the table, failed ones too. Timing is
+setup at SS (0.63 V, 100 C) with 5% derate and 27 ps of uncertainty, ideal
+clock, from the flow's own report after the stage named. Utilization is the
+project's definition, measured at global placement before repair. Hold,
+overflow and DRC are not measured before routing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - level
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold
+     - overflow
+     - DRC
+     - cells
+     - area (um2)
+     - utilization
+   * - tile-00
+     - 7d7dded
+     - tile, ``QW_DEPTH`` 256, ABC speed script
+     - detailed placement
+     - -19.6
+     - -557
+     - not run
+     - not run
+     - not run
+     - 38,517
+     - 4,322
+     - 57.6%
+   * - tile-01
+     - 7d7dded
+     - tile, ``QW_DEPTH`` 256, Booth, ABC area script
+     - detailed placement
+     - +0.6
+     - 0
+     - not run
+     - not run
+     - not run
+     - 37,864
+     - 4,291
+     - 58.4%
+   * - tile-02
+     - 45e1cc7
+     - tile, ``QW_DEPTH`` 128
+     - detailed placement
+     - -0.2
+     - -0.2
+     - not run
+     - not run
+     - not run
+     - 36,228
+     - 4,133
+     - 58.5%
+   * - top-00
+     - 7d7dded
+     - top, tiles as macros
+     - detailed placement
+     - -128.0
+     - -7,463
+     - not run
+     - not run
+     - not run
+     - 29,662
+     - 3,157
+     - 51.4%
+
+Cells and area are those of synthesis, buffers included. The top's figures are
+its own logic.
+
+tile-00 and tile-01: synthesis decides the tile's clock
+--------------------------------------------------------
+
+The first placed tile, mapped with ABC's speed script and Yosys's default
+multipliers, missed by 19.6 ps after repair, on the LMS products behind the
+lane multiplexer::
+
+   Startpoint: res_lane_q[1]
+   Endpoint: lms.product_re_q[13]
+   -19.6   slack (VIOLATED)
+
+Before placement the same netlist was 312 ps short. Booth multipliers with
+ABC's area script, which maps for delay with sizing, left it 26 ps short
+before placement, and repair then closed it at +0.6 ps with 15.1% SLVT and no
+slew, capacitance or fanout violation. The flow keeps that recipe. The margin
+is nothing, so the clock tree will need either the four spare LMS loop cycles
+(a register after the lane multiplexer) or a second look at the one-cycle
+18 x 14 spur products, which are now the worst paths.
+
+tile-02: table depth
+--------------------
+
+The cell count sits far above the 27,000 estimate at every depth, so the
+depth was set to the accepted value nearest it. Flow synthesis gives 36,228
+cells at 128 against 37,864 at 256. The table is not what makes the tile
+large. The eight 18 x 14 spur products, the two LMS products, the 1,008-bit
+delay line that brings sine and cosine to the residual, and the synchronous
+reset of every flop (about 2,300 AND gates) are. At 128 the tile is
+89.9 x 86.4 um, and placement closed at -0.2 ps, the worst path again in a
+spur product (``g_lane[2].spur_lane.product_re_q[30]``).
+
+top-00: first placement of the top
+----------------------------------
+
+Eight tiles of 95.0 x 86.4 um stand in two rows either side of a 22.1 um
+spine, with 6.9 um channels, and the SRAMs in the east column. The die is
+449.9 x 197.1 um (2.28 to 1) for 51.4% utilization. Setup missed by 128 ps at
+the input capture registers in a first pass and by 102 ps in the next one, on
+the path from ``COUNT`` through the compare with ``APPLY_AT`` to every active
+configuration register::
+
+   u_ctrl.u_regs.snap_request/D   824.0  926.2 -102.3 (VIOLATED)
+
+The apply decision now leaves a flop (commit 196a9bd), found one cycle early.
+
+Not checked yet
+---------------
+
+No run has reached a clock tree or routing, so hold, overflow, DRC, IR drop
+and the sign-off checks after placement are not measured.
