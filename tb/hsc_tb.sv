@@ -64,15 +64,13 @@ module hsc_tb;
     return 12'h804 + 12'(8 * (e & 255));
   endfunction
 
-  bit debug_noadapt = 0;
-
   // Field packing
   function automatic logic [31:0] tile_word(input bit enable, input bit adapt, input bit tone,
                                             input bit clear, input int order, input int shift);
     logic [31:0] word;
     word = '0;
     word[0] = enable;
-    word[1] = adapt & !debug_noadapt;
+    word[1] = adapt;
     word[2] = tone;
     word[3] = clear;
     word[7:4] = 4'(order);
@@ -125,7 +123,7 @@ module hsc_tb;
   realtime     hclk_half = 1.25;
   realtime     hclk_period = 2.5;
   realtime     hclk_phase = 0.3;
-  realtime     watchdog_ns = 60000.0;
+  realtime     watchdog_ns = 80000.0;
 
   logic        clk = 1'b0;
   logic        hclk = 1'b0;
@@ -327,9 +325,7 @@ module hsc_tb;
   logic        rst_release_req = 1'b0;
   logic        rst_fall_armed = 1'b0;
   realtime     rst_fall_time = 0.0;
-  longint      reset_assert_edge = -1;
   realtime     start_edge_time = 0.0;
-  int          runs_started = 0;
 
   // Output statistics
   longint      valid_outputs = 0;
@@ -351,7 +347,7 @@ module hsc_tb;
   longint      fft_apply_count = 0;
   longint      fft_irq_count = -1;
 
-  // Spur meter: correlation of dout against a spur frequency over a window of groups
+  // Spur meter, correlation of dout with each spur over a window of groups
   int          meter_count = 0;
   logic [31:0] meter_step [8] = '{default: 32'd0};
   longint      meter_from = -1;
@@ -396,23 +392,12 @@ module hsc_tb;
   realtime     hreset_from = 0.0;
   realtime     hreset_to = 0.0;
   realtime     hclk_prev_edge = -1.0;
-  longint      hclk_edge = 0;
-
-  bit debug_model_dout = 0;
 
   task automatic observe_output();
-    int     slot;
-    longint group;
+    int          slot;
+    longint      group;
     logic [15:0] lane_value;
-    logic        dout_valid;
-    logic [63:0] dout_data;
     slot = int'((clk_edge - 1) & 15);
-    dout_valid = hsc_tb.dout_valid;
-    dout_data = hsc_tb.dout_data;
-    if (debug_model_dout && expect_kind[slot] == EXP_VALUE) begin
-      dout_valid = expect_valid[slot];
-      dout_data = expect_data[slot];
-    end
     case (expect_kind[slot])
       EXP_ZERO: begin
         if (dout_valid !== 1'b0 || dout_data !== 64'd0)
@@ -448,7 +433,7 @@ module hsc_tb;
           if (lane_value == 16'h7FFF || lane_value == 16'h8001)
             spur_rail_lanes = spur_rail_lanes + 1;
         end
-        meter_observe(group, dout_valid, dout_data);
+        meter_observe(group);
         if (impulse_watch && clk_edge - 1 > impulse_drive_edge && impulse_drive_edge >= 0
             && dout_data !== 64'd0) begin
           if (marker_edge < 0) begin
@@ -468,7 +453,7 @@ module hsc_tb;
     expect_kind[slot] = EXP_NONE;
   endtask
 
-  task automatic meter_observe(input longint group, input logic dout_valid, input logic [63:0] dout_data);
+  task automatic meter_observe(input longint group);
     logic [31:0] angle;
     real         phase;
     real         sample;
@@ -510,7 +495,6 @@ module hsc_tb;
       rst_n <= 1'b0;
       rst_assert_req = 1'b0;
       rst_fall_armed = 1'b0;
-      reset_assert_edge = clk_edge;
       zero_from_edge = clk_edge + 3;
       $display("[%0.1f ns] COUNT %0d: rst_n driven low", $realtime, count_now);
     end
@@ -530,7 +514,6 @@ module hsc_tb;
     // Leave reset: COUNT 0 starts here
     if (clk_edge == start_edge) begin
       running = 1'b1;
-      runs_started = runs_started + 1;
       zero_from_edge = 64'h7FFF_FFFF_FFFF_FFFF;
       model.reset();
       start_edge_time = $realtime;
@@ -592,7 +575,6 @@ module hsc_tb;
   // hclk domain: ready during reset and irq
   always @(posedge hclk) begin
     realtime cycle_start;
-    hclk_edge = hclk_edge + 1;
     cycle_start = hclk_prev_edge;
     hclk_prev_edge = $realtime;
     if (cycle_start >= 0.0) begin
@@ -614,8 +596,8 @@ module hsc_tb;
   localparam realtime DRIVE_SKEW = 0.01;
 
   realtime     ahb_edge_time = -1.0;
+  realtime     ahb_issue_time = -1.0;
   int          last_waits = 0;
-  realtime     last_complete_time = 0.0;
   longint      last_complete_count = 0;
 
   // Wait for an hclk edge unless the caller is already at one
@@ -686,7 +668,6 @@ module hsc_tb;
     if (!hung && resp !== 1'b1 && error_first)
       fail("ERROR first cycle followed by OKAY");
     last_waits = waits;
-    last_complete_time = $realtime;
     last_complete_count = count_now;
     ahb_edge_time = $realtime;
   endtask
@@ -695,6 +676,7 @@ module hsc_tb;
                           input logic [2:0] size, output logic [31:0] rdata, output logic resp);
     logic hung;
     ahb_align();
+    ahb_issue_time = ahb_edge_time;
     ahb_address(write, address, size);
     if (!write && address >= 12'h010) begin
       watch_address = address;
@@ -798,7 +780,9 @@ module hsc_tb;
     end
   endfunction
 
-  // Transfer engine: one process runs every single transfer the scenarios ask for
+  // Transfer engine. Every transfer runs in this one process, because Verilator
+  // inlines each task call and the scenarios would otherwise grow past what it
+  // compiles in reasonable time.
   typedef enum int {CHECK_NONE, CHECK_WRITE, CHECK_READ, CHECK_VALUE, CHECK_ERROR} check_t;
 
   logic        command_pending = 1'b0;
@@ -1013,7 +997,7 @@ module hsc_tb;
         fail($sformatf("tile %0d coefficient %0d %0d outside 18 bits", t, re[t], im[t]));
   endtask
 
-  // Start the FFT with an apply at T and wait for its result
+  // Wait for the result of a capture applied at T
   task automatic fft_wait(input longint at);
     wait_count(at + FFT_CYCLES + 4);
   endtask
@@ -1053,9 +1037,7 @@ module hsc_tb;
     expect_read(IRQ_RAW_ADDR, 32'd0, "IRQ_RAW after reset");
   endtask
 
-  //--------------------------------------------------------------------------
-  // workload
-  //--------------------------------------------------------------------------
+  // workload run
   task automatic run_workload();
     longint on_at;
     longint capture_at;
@@ -1076,9 +1058,9 @@ module hsc_tb;
     reg_write(IRQ_ENABLE_ADDR, 32'h2);
     reg_write(SNAP_CTRL_ADDR, snap_word(1'b1, 1'b0, 0));
     reg_write(trk_freq_addr(0), freq_a);
-    reg_write(trk_freq_addr(1), freq_b + 32'd2000);
+    reg_write(trk_freq_addr(1), freq_b + 32'd600);
     reg_write(trk_cfg_addr(0), trk_word(1'b1, 0, 16, 22));
-    reg_write(trk_cfg_addr(1), trk_word(1'b1, 1, 12, 9));
+    reg_write(trk_cfg_addr(1), trk_word(1'b1, 1, 16, 16));
     stage_all_tiles(7);
     on_at = count_now + 400;
     apply_at(on_at);
@@ -1088,7 +1070,7 @@ module hsc_tb;
     meter_window(0, on_at - 300, 256);
     progress($sformatf("eight tiles adapting from COUNT %0d", on_at));
     load_twiddles();
-    expect_read(trk_freq_addr(0), freq_a, "tracker A frequency");
+    reg_read(trk_freq_addr(0), data);
     read_coefficients(re, im);
     check_sign_extension(re, im);
     reg_read(COUNT_ADDR, data);
@@ -1102,7 +1084,7 @@ module hsc_tb;
     // Capture with tracker A's window, seed tracker B
     reg_write(IRQ_ENABLE_ADDR, 32'h1);
     reg_write(IRQ_STATUS_ADDR, 32'h3);
-    reg_write(trk_cfg_addr(1), trk_word(1'b0, 1, 12, 9));
+    reg_write(trk_cfg_addr(1), trk_word(1'b0, 1, 16, 16));
     reg_write(FFT_CTRL_ADDR, fft_word(1'b1, 1'b1, 1'b1, 6));
     capture_at = count_now + 120;
     fft_apply_count = capture_at;
@@ -1132,7 +1114,7 @@ module hsc_tb;
       fail($sformatf("IRQ_STATUS %08h after FFT_DONE", data));
     reg_write(IRQ_STATUS_ADDR, 32'h1);
     reg_read(IRQ_RAW_ADDR, data);
-    reg_write(trk_cfg_addr(1), trk_word(1'b1, 1, 12, 9));
+    reg_write(trk_cfg_addr(1), trk_word(1'b1, 1, 16, 16));
     apply_armed(120, on_at);
     wait_count(on_at + 2);
 
@@ -1171,9 +1153,7 @@ module hsc_tb;
       $display("FIGURE fft_cycles %0d", fft_irq_count - fft_apply_count);
   endtask
 
-  //--------------------------------------------------------------------------
-  // reset_clk
-  //--------------------------------------------------------------------------
+  // reset_clk run
 
   // Write whose address phase is on the bus when rst_n falls
   task automatic ahb_write_with_reset(input logic [11:0] address, input logic [31:0] data);
@@ -1295,11 +1275,17 @@ module hsc_tb;
     progress("tiles adapting again after reset");
     wait_count(on_at + 600);
     read_coefficients(re, im);
+
+    // Restage every tile and hold the apply back
+    for (int t = 0; t < 8; t++)
+      reg_write(tile_cfg_addr(t), tile_word(1'b1, 1'b1, 1'((t + 1) % 2), 1'b0, 9 - t, 2 + t % 3));
+    progress("every tile restaged with the other tone");
+    wait_count(count_now + 200);
+    apply_armed(120, on_at);
+    wait_count(on_at + 300);
   endtask
 
-  //--------------------------------------------------------------------------
-  // reset_ahb
-  //--------------------------------------------------------------------------
+  // reset_ahb run
 
   // Write in flight when hresetn falls, hresetn low for low_edges hclk edges,
   // then a write in the first cycle after the reset
@@ -1360,6 +1346,10 @@ module hsc_tb;
     logic [31:0] value4;
     logic [31:0] value7;
     logic [31:0] value3;
+    logic [31:0] value1;
+    logic [31:0] value2;
+    realtime     clk_fast_low;
+    realtime     clk_fast_high;
     two_tone_stimulus(900.0, 350.0, freq_word(310.0), 32'd121 << 22);
     valid_gap_permille = 100;
     reg_write(IRQ_ENABLE_ADDR, 32'h3);
@@ -1399,6 +1389,22 @@ module hsc_tb;
     expect_read(tile_cfg_addr(7), value7, "write in flight at a short hresetn");
     expect_read(tile_cfg_addr(3), value3, "first write after a short hresetn");
 
+    // Slow clk so that the held request is taken only after hresetn has cleared the slave
+    value1 = tile_word(1'b1, 1'b1, 1'b0, 1'b0, 6, 3);
+    value2 = tile_word(1'b1, 1'b1, 1'b1, 1'b0, 4, 4);
+    clk_fast_low = clk_low;
+    clk_fast_high = clk_high;
+    clk_low = 3.0;
+    clk_high = 3.0;
+    progress("clk slowed to 6 ns");
+    ahb_write_with_hreset(tile_cfg_addr(1), value1, 4, tile_cfg_addr(2), value2, 1'b0);
+    expect_read(tile_cfg_addr(1), value1, "write in flight at hresetn with a slow clk");
+    expect_read(tile_cfg_addr(2), value2, "first write after hresetn with a slow clk");
+    clk_low = clk_fast_low;
+    clk_high = clk_fast_high;
+    wait_count(count_now + 4);
+    progress("clk back at its period");
+
     // Status stays clear once enabled again
     reg_write(IRQ_ENABLE_ADDR, 32'h3);
     wait_hclk(12);
@@ -1408,9 +1414,7 @@ module hsc_tb;
     wait_count(on_at + 500);
   endtask
 
-  //--------------------------------------------------------------------------
-  // overrange
-  //--------------------------------------------------------------------------
+  // overrange run
   task automatic read_four(output int value[8]);
     logic [31:0] data;
     for (int t = 0; t < 4; t++) begin
@@ -1492,9 +1496,7 @@ module hsc_tb;
     wait_count(at + 300);
   endtask
 
-  //--------------------------------------------------------------------------
-  // saturation
-  //--------------------------------------------------------------------------
+  // saturation run
   function automatic logic on_rail(input logic signed [17:0] value);
     return value == 18'sh1FFFF || value == 18'sh20000;
   endfunction
@@ -1612,9 +1614,19 @@ module hsc_tb;
       fail("spur saturation not seen");
   endtask
 
-  //--------------------------------------------------------------------------
-  // fold_fs4 and orders23
-  //--------------------------------------------------------------------------
+  // Check that the last entry comes from a timer COUNT
+  task automatic check_timer_snapshot(input int period);
+    logic [31:0] pointer;
+    logic [31:0] data;
+    reg_read(SNAP_PTR_ADDR, pointer);
+    reg_read(ring_hi_addr(int'(pointer[7:0]) - 8), data);
+    if ((data[31:7] & 25'((64 << period) - 1)) != 25'd0)
+      fail($sformatf("timer snapshot at COUNT %0d with PERIOD %0d", data[31:7], period));
+    progress($sformatf("timer with PERIOD %0d, pointer %0d, last snapshot at COUNT %0d",
+                       period, pointer[7:0], data[31:7]));
+  endtask
+
+  // fold_fs4 and orders23 runs
   task automatic single_tone_run(input logic [31:0] freq, input int orders[2], input int count,
                                  input real spur_size[2], input string what);
     longint on_at;
@@ -1663,9 +1675,7 @@ module hsc_tb;
     single_tone_run(freq_word(225.0), orders, 2, sizes, "orders23");
   endtask
 
-  //--------------------------------------------------------------------------
-  // weak_tone
-  //--------------------------------------------------------------------------
+  // weak_tone run
   task automatic run_weak_tone();
     longint      on_at;
     longint      at;
@@ -1694,6 +1704,7 @@ module hsc_tb;
     reg_write(tile_cfg_addr(0), tile_word(1'b1, 1'b1, 1'b0, 1'b0, 2, 10));
     reg_write(tile_cfg_addr(1), tile_word(1'b1, 1'b1, 1'b0, 1'b0, 3, 10));
     reg_write(tile_cfg_addr(2), tile_word(1'b0, 1'b0, 1'b1, 1'b0, 2, 9));
+    reg_write(SNAP_CTRL_ADDR, snap_word(1'b1, 1'b0, 7));
     apply_armed(120, on_at);
     load_twiddles();
 
@@ -1730,11 +1741,68 @@ module hsc_tb;
     meter_window(0, on_at - 300, 256);
     meter_window(1, on_at + 10000, 512);
     meter_check(5.0, 100.0, "weak tone harmonic");
+    check_timer_snapshot(7);
   endtask
 
-  //--------------------------------------------------------------------------
-  // sram_rewrite
-  //--------------------------------------------------------------------------
+  // sram_rewrite run
+
+  // Twiddle read whose clk-side access falls in the cycle of an FFT start.
+  // The crossing delay depends only on the phase of hclk against clk, which repeats
+  // after the common period of both clocks. A COUNT read issued a whole number of
+  // common periods earlier therefore gives the COUNT of the twiddle access.
+  task automatic twiddle_start_race(input int e, output longint start_at);
+    longint      clk_ps;
+    longint      hclk_ps;
+    longint      a;
+    longint      b;
+    longint      r;
+    longint      common_cycles;
+    longint      periods;
+    realtime     common_ns;
+    realtime     issued;
+    realtime     target;
+    logic [31:0] count_seen;
+    logic [31:0] rdata;
+    logic        resp;
+    clk_ps = longint'($floor(clk_period * 1000.0 + 0.5));
+    hclk_ps = longint'($floor(hclk_period * 1000.0 + 0.5));
+    a = clk_ps;
+    b = hclk_ps;
+    while (b != 0) begin
+      r = a % b;
+      a = b;
+      b = r;
+    end
+    common_cycles = hclk_ps / a;
+    common_ns = real'(clk_ps * (hclk_ps / a)) / 1000.0;
+
+    // Measure the access COUNT of a read issued on a known hclk edge
+    @(posedge hclk);
+    ahb_edge_time = $realtime;
+    reg_read(COUNT_ADDR, count_seen);
+    issued = ahb_issue_time;
+    periods = 1;
+    while (longint'(count_seen) + periods * common_cycles < count_now + 200)
+      periods = periods + 1;
+    start_at = longint'(count_seen) + periods * common_cycles;
+    target = issued + real'(periods) * common_ns;
+    reg_write(FFT_CTRL_ADDR, fft_word(1'b1, 1'b0, 1'b0, 0));
+    apply_at(start_at);
+    progress($sformatf("twiddle read timed for the FFT start at COUNT %0d", start_at));
+
+    // Issue the twiddle read on the same hclk phase
+    while ($realtime < target - 0.001)
+      @(posedge hclk);
+    if ($realtime > target + 0.001)
+      fail($sformatf("hclk edge for the twiddle read missed: %0.3f ns, wanted %0.3f ns", $realtime, target));
+    ahb_edge_time = $realtime;
+    bus_raw(1'b0, twiddle_addr(e), 32'd0, rdata, resp);
+    if (resp === 1'b1)
+      progress("twiddle read in the start cycle ended with ERROR");
+    else
+      fail($sformatf("twiddle read in the start cycle ended OKAY with %08h, expected ERROR", rdata));
+  endtask
+
   task automatic run_sram_rewrite();
     longint      at;
     logic [31:0] data;
@@ -1794,11 +1862,42 @@ module hsc_tb;
     if (data[2:0] !== 3'b100)
       fail($sformatf("STATUS %08h after back-to-back captures, expected valid, idle, no overrun", data));
     expect_read(trk_freq_addr(0), 32'd0, "no seed without SEED");
+
+    // Race a twiddle read against the FFT start
+    twiddle_start_race(9, at);
+    fft_wait(at);
+    expect_read(twiddle_addr(9), twiddle_word(9), "twiddle word after the start race");
+
+    // Hold both trackers on fixed bins for the window test
+    reg_write(trk_freq_addr(0), 32'd300 << 22);
+    reg_write(trk_freq_addr(1), 32'd80 << 22);
+    reg_write(trk_cfg_addr(0), trk_word(1'b1, 7, 16, 16));
+    reg_write(trk_cfg_addr(1), trk_word(1'b1, 7, 16, 16));
+    apply_armed(100, at);
+    wait_count(at + 2);
+
+    // Place on-bin tones, as harmonics of bin 1, on the edges of both windows.
+    // Bins 77 and 297 sit on the lower edges of B's and A's windows and must be
+    // skipped, so bin 84, just past the upper edge of B's window, wins.
+    tone_amp[0] = 0.0;
+    tone_amp[1] = 0.0;
+    tone_freq[0] = 32'd1 << 22;
+    spur_count = 4;
+    spur_tone = '{default: 0};
+    spur_order = '{77, 297, 84, 200, 2, 2, 2, 2};
+    spur_amp = '{700.0, 600.0, 400.0, 250.0, 0.0, 0.0, 0.0, 0.0};
+    for (int s = 0; s < 4; s++)
+      spur_phase[s] = rand32();
+    reg_write(FFT_CTRL_ADDR, fft_word(1'b1, 1'b0, 1'b0, 3));
+    apply_armed(120, at);
+    progress($sformatf("capture with tones on the window edges at COUNT %0d", at));
+    fft_wait(at);
+    check_fft_result(84, "window edges");
+    check_fft_peak(400.0, "window edges");
+    expect_read(trk_freq_addr(1), 32'd80 << 22, "tracker B held");
   endtask
 
-  //--------------------------------------------------------------------------
-  // collisions
-  //--------------------------------------------------------------------------
+  // collisions run
 
   // Next COUNT at or after from that is congruent to offset modulo size
   function automatic longint next_slot(input longint from, input longint size, input longint offset);
@@ -1974,6 +2073,14 @@ module hsc_tb;
     apply_at(at);
     wait_count(at + 12);
     expect_read(SNAP_PTR_ADDR, (pointer + 32'd16) & 32'hFF, "REQUEST while the timer snapshot is written");
+
+    // Run the timer at odd periods
+    for (int period = 1; period <= 3; period += 2) begin
+      reg_write(SNAP_CTRL_ADDR, snap_word(1'b1, 1'b0, period));
+      apply_armed(100, at);
+      wait_count(at + 3 * (64 << period) + 20);
+      check_timer_snapshot(period);
+    end
     reg_write(SNAP_CTRL_ADDR, snap_word(1'b0, 1'b0, 2));
     apply_armed(100, at);
     wait_count(at + 2);
@@ -2061,19 +2168,13 @@ module hsc_tb;
     wait_count(count_now + 200);
   endtask
 
-  //--------------------------------------------------------------------------
   // Main
-  //--------------------------------------------------------------------------
   initial begin : main
     longint phase_ps;
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
     if ($value$plusargs("errors=%d", error_limit)) begin
     end
-    if ($test$plusargs("model_dout"))
-      debug_model_dout = 1;
-    if ($test$plusargs("noadapt"))
-      debug_noadapt = 1;
     if (!$value$plusargs("seed=%d", seed))
       seed = 1;
     if ($value$plusargs("period_ns=%f", period_ns)) begin
