@@ -79,7 +79,9 @@
       "+test=weak_tone",
       "+test=fold_fs4",
       "+test=orders23",
-      "+test=sram_rewrite"
+      "+test=sram_rewrite",
+      "+test=clean_tone",
+      "+test=reset_pulse"
     ],
     "timescale": "1ns/1ps"
   },

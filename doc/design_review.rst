@@ -95,7 +95,7 @@ covers it. Bench runs are named by their ``+test`` argument.
      - The lane comes from a 23-bit maximal LFSR (x^23 + x^18 + 1), so all
        lanes are equally likely and no short pattern exists. The model uses
        the same sequence.
-     - ``workload``; a clean fs/16 tone case is in the test plan
+     - ``clean_tone``
    * - R12
      - After ``hresetn`` alone, a write still in progress in the ``clk``
        domain has not acknowledged yet, the slave takes the handshake as idle,
@@ -121,11 +121,31 @@ covers it. Bench runs are named by their ``+test`` argument.
      - The ``clk`` domain holds its reset status until the ``hclk`` side has
        seen it. The slave ends the open transfer with ERROR, and the ``clk``
        side acts on no request until it has seen the request low.
-     - ``reset_clk``
+     - ``reset_pulse``
    * - R15
      - With ``adc_valid`` alternating, a capture of valid groups only puts a
        bin-100 tone at bin 200 and seeds the wrong frequency.
      - serious
      - A capture takes exactly 256 consecutive groups and writes zeros for a
        group whose valid flag is clear.
-     - ``weak_tone`` (capture with gaps)
+     - ``weak_tone`` (capture with ``adc_valid`` alternating)
+   * - R16
+     - A one-cycle ``rst_n`` while all tiles adapt. The tiles see the reset
+       two cycles after the top, so the adder tree leaves reset while the
+       tiles' spur registers still hold the old spurs, and groups 2 and 3
+       after the reset are corrected with them. Found by the directed test
+       for R14.
+     - serious
+     - The ``clk`` domain's reset is held two edges longer than the pin, so
+       the tiles' spur registers are cleared before the adder tree leaves
+       reset.
+     - ``reset_pulse``
+   * - R17
+     - An apply that enables a tile and sets its step reads ``SHIFT`` one
+       residual before ``ENABLE`` and ``ADAPT``, so the first update uses the
+       old step (0 after reset) and throws the coefficient to about a fifth
+       of full scale.
+     - minor
+     - ``SHIFT``, ``ADAPT`` and ``ENABLE`` are read together, at the active
+       value of ``r + 3``.
+     - ``clean_tone``, ``workload``

@@ -123,32 +123,32 @@ leaves the bit set.
 clk domain
 ~~~~~~~~~~
 
-=============  ==============  ======  ===================================================
-offset         name            type    fields
-=============  ==============  ======  ===================================================
-0x010          ``COUNT``       RO      sample counter, ``COUNT`` at the access
-0x014          ``APPLY_AT``    RW      ``COUNT`` at which an armed apply acts
-0x018          ``APPLY``       W, R    write: [0] ``ARM``, [1] ``NOW`` (0 disarms); read: [0] armed
-0x01C          ``STATUS``      RO/W1C  [0] ``FFT_BUSY``, [1] ``FFT_OVERRUN`` (W1C),
-                                       [2] ``FFT_VALID`` (last result valid)
-0x020 + 4t     ``TILE_CFG[t]`` staged  [0] ``ENABLE``, [1] ``ADAPT``, [2] ``TONE``,
-                                       [3] ``CLEAR``, [7:4] ``ORDER``, [11:8] ``SHIFT``
-0x040 + 4a     ``TRK_CFG[a]``  staged  [0] ``ENABLE``, [3:1] ``TILE``, [12:8] ``KP``,
-                                       [20:16] ``KI``; a = 0 for A, 1 for B
-0x048 + 4a     ``TRK_FREQ[a]`` staged  write: ``F`` to load at the next apply;
-                                       read: live ``F``
-0x050          ``FFT_CTRL``    staged  [0] ``START``, [1] ``TARGET`` (0 A, 1 B),
-                                       [2] ``SEED``, [13:8] ``WINDOW``
-0x054          ``FFT_RESULT``  RO      [9:0] bin, [16] valid (a result exists)
-0x058          ``FFT_PEAK``    RO      ``|X|^2`` of the peak bin
-0x060          ``SNAP_CTRL``   staged  [0] ``TIMER_EN``, [1] ``REQUEST``, [11:8] ``PERIOD``
-0x064          ``SNAP_PTR``    RO      [7:0] next entry
-0x080 + 8t     ``COEF_RE[t]``  RO      live ``c_re`` of tile ``t``, sign-extended
-0x084 + 8t     ``COEF_IM[t]``  RO      live ``c_im`` of tile ``t``, sign-extended
-0x400 + 4e     ``TWIDDLE[e]``  RW      [15:0] ``COS[e]``, [31:16] ``SIN[e]``, e = 0..255
-0x800 + 8e     ``RING_LO[e]``  RW      bits 31:0 of ring entry ``e``
-0x804 + 8e     ``RING_HI[e]``  RW      bits 63:32 of ring entry ``e``
-=============  ==============  ======  ===================================================
+=============  ================  ======  ===================================================
+offset         name              type    fields
+=============  ================  ======  ===================================================
+0x010          ``COUNT``         RO      sample counter, ``COUNT`` at the access
+0x014          ``APPLY_AT``      RW      ``COUNT`` at which an armed apply acts
+0x018          ``APPLY``         W, R    write: [0] ``ARM``, [1] ``NOW`` (0 disarms); read: [0] armed
+0x01C          ``STATUS``        RO/W1C  [0] ``FFT_BUSY``, [1] ``FFT_OVERRUN`` (W1C),
+                                         [2] ``FFT_VALID`` (last result valid)
+0x020 + 4t     ``TILE_CFG[t]``   staged  [0] ``ENABLE``, [1] ``ADAPT``, [2] ``TONE``,
+                                         [3] ``CLEAR``, [7:4] ``ORDER``, [11:8] ``SHIFT``
+0x040 + 4a     ``TRK_CFG[a]``    staged  [0] ``ENABLE``, [3:1] ``TILE``, [12:8] ``KP``,
+                                         [20:16] ``KI``; a = 0 for A, 1 for B
+0x048 + 4a     ``TRK_FREQ[a]``   staged  write: ``F`` to load at the next apply;
+                                         read: live ``F``
+0x050          ``FFT_CTRL``      staged  [0] ``START``, [1] ``TARGET`` (0 A, 1 B),
+                                         [2] ``SEED``, [13:8] ``WINDOW``
+0x054          ``FFT_RESULT``    RO      [9:0] bin, [16] valid (a result exists)
+0x058          ``FFT_PEAK``      RO      ``|X|^2`` of the peak bin
+0x060          ``SNAP_CTRL``     staged  [0] ``TIMER_EN``, [1] ``REQUEST``, [11:8] ``PERIOD``
+0x064          ``SNAP_PTR``      RO      [7:0] next entry
+0x080 + 8t     ``COEF_RE[t]``    RO      live ``c_re`` of tile ``t``, sign-extended
+0x084 + 8t     ``COEF_IM[t]``    RO      live ``c_im`` of tile ``t``, sign-extended
+0x400 + 4e     ``TWIDDLE[e]``    RW      [15:0] ``COS[e]``, [31:16] ``SIN[e]``, e = 0..255
+0x800 + 8e     ``RING_LO[e]``    RW      bits 31:0 of ring entry ``e``
+0x804 + 8e     ``RING_HI[e]``    RW      bits 63:32 of ring entry ``e``
+=============  ================  ======  ===================================================
 
 A write to ``RING_LO`` is held in a buffer, and a write to ``RING_HI`` writes
 the whole entry from the buffer and the new high word. Firmware writes the low

@@ -212,8 +212,9 @@ n-2         rounded and saturated spur register
 r+2         residual in the subtract register (loop cycle 0)
 r+3         feeder register (loop cycle 1)
 r+4         tile input register (loop cycle 2)
-r+5         products ``e x cos``, ``e x sin`` (loop cycle 3); SHIFT read
-r+6         rounded and shifted steps (loop cycle 4); ADAPT, ENABLE read
+r+5         products ``e x cos``, ``e x sin`` (loop cycle 3); SHIFT,
+            ADAPT and ENABLE read
+r+6         rounded and shifted steps (loop cycle 4)
 r+7         accumulator and coefficient updated (loop cycle 5)
 ==========  =======================================================
 
@@ -223,8 +224,10 @@ loop is 12 cycles, against the bound of 16.
 
 Configuration fields reach the tile two cycles after they become active (one
 spine register and the tile's input register). The offsets in the table are
-the result. ``SHIFT`` for the residual of group ``r`` is the value active at
-``r + 3``, and ``ADAPT`` and ``ENABLE`` the values active at ``r + 4``.
+the result. ``SHIFT``, ``ADAPT`` and ``ENABLE`` for the residual of group
+``r`` are the values active at ``r + 3``. They are read together, so an apply
+that enables a tile and sets its step never makes an update with the old
+step.
 ``CLEAR`` applied at ``COUNT`` = ``T`` sets the coefficient register to zero
 in cycle ``T + 3`` (the whole accumulator). The update from residual ``T - 4``,
 which would have been written then, is lost, and updates from residual
@@ -417,12 +420,17 @@ Each reset pin is asynchronous and passes a two-stage synchronizer in its own
 domain. Every flop behind it resets synchronously, because ASAP7 scan flops
 have no asynchronous reset. If ``rst_n`` is low at ``clk`` edge ``k``, the
 domain is reset at edges ``k + 2`` and later. If ``rst_n`` is first high at
-edge ``j``, edge ``j + 1`` is the last reset edge, ``COUNT`` is 0 in the cycle
-after it, and group 0 is captured at edge ``j + 2``. ``hresetn`` behaves the
-same way in ``hclk`` cycles. The tiles get a registered copy of the ``clk``
-domain's reset and register it again, so they leave reset two cycles later than
-the top. That has no visible effect, since every tile is disabled and its
-coefficient is zero after reset.
+edge ``j``, edge ``j + 3`` is the last reset edge, ``COUNT`` is 0 in the cycle
+after it, and group 0 is captured at edge ``j + 4``. ``hresetn`` behaves in the
+same way in ``hclk`` cycles, without the two extra edges, so its last reset
+edge is ``j + 1``.
+
+The tiles get a registered copy of the ``clk`` domain's reset and register it
+again, so they enter and leave reset two cycles later than the top. The two
+extra edges of the ``clk`` domain's reset make sure that the tiles' spur
+registers are cleared before the adder tree leaves reset, even for a pulse of
+one cycle. After reset every tile is disabled and its coefficient is zero, so
+the later end of the tiles' reset has no visible effect.
 
 A reset of one domain alone
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~

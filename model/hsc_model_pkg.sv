@@ -505,7 +505,8 @@ package hsc_model_pkg;
     function void coefficient_step(logic [31:0] c);
       int r_slot = slot(c - 6);
       active_config_t shift_config = config_history[slot(c - 3)];
-      active_config_t gate_config = config_history[slot(c - 2)];
+      active_config_t gate_config = config_history[slot(c - 3)];
+      active_config_t clear_config = config_history[slot(c - 2)];
       int c_re;
       int c_im;
       longint d_re;
@@ -515,7 +516,7 @@ package hsc_model_pkg;
       for (int t = 0; t < TILES; t++) begin
         c_re = accumulator_re[t];
         c_im = accumulator_im[t];
-        if (gate_config.tile_clear[t]) begin
+        if (clear_config.tile_clear[t]) begin
           c_re = 0;
           c_im = 0;
         end else if (residual_valid[r_slot] && !residual_freeze[r_slot] &&

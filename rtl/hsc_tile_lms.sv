@@ -93,12 +93,12 @@ module hsc_tile_lms (
     if (rst) begin
       step_valid_q <= 1'b0;
     end else begin
-      step_valid_q <= product_valid_q;
+      step_valid_q <= product_valid_q & adapt;
     end
   end
 
   // Accumulate with saturation
-  assign update = step_valid_q & adapt;
+  assign update = step_valid_q;
   assign sum_re = 32'(accumulator_re) + 32'(step_re_q);
   assign sum_im = 32'(accumulator_im) - 32'(step_im_q);
   assign accumulator_re_next = (sum_re > 32'sh3fffffff) ? 31'sh3fffffff : (sum_re < -32'sh40000000) ? 31'sh40000000 : sum_re[30:0];

@@ -33,6 +33,8 @@ module hsc_top (
 
   // Reset and sample count
   logic        rst;
+  logic        rst_sync;
+  logic [1:0]  rst_hold;
   logic [31:0] count;
   logic        count_tick;
 
@@ -137,8 +139,17 @@ module hsc_top (
   hsc_reset_sync u_reset_sync (
     .clk      (clk),
     .rst_n_in (rst_n),
-    .rst      (rst)
+    .rst      (rst_sync)
   );
+
+  // Hold the reset two edges longer than the pin
+  // The tiles see the reset two cycles late, so without the hold a short pulse lets the adder
+  // tree leave reset while the tiles' spur registers still hold the spurs from before it.
+  always_ff @(posedge clk) begin
+    rst_hold <= {rst_hold[0], rst_sync};
+  end
+
+  assign rst = rst_sync | rst_hold[0] | rst_hold[1];
 
   // Control port, crossing and configuration registers
   hsc_ctrl u_ctrl (

@@ -231,6 +231,7 @@ module hsc_tb;
   real         amp_scale = 1.0;
   int          noise_amp = 0;
   int          valid_gap_permille = 0;
+  logic        valid_alternate = 1'b0;
   int          ovr_mode = 0;
   int          ovr_permille = 0;
   longint      quiet_from = -1;
@@ -262,6 +263,8 @@ module hsc_tb;
     end
     valid = 1'b1;
     if (valid_gap_permille > 0 && rand_below(1000) < valid_gap_permille)
+      valid = 1'b0;
+    if (valid_alternate && n % 2 == 1)
       valid = 1'b0;
     data = '0;
     for (int k = 0; k < 4; k++) begin
@@ -326,6 +329,13 @@ module hsc_tb;
   logic        rst_fall_armed = 1'b0;
   realtime     rst_fall_time = 0.0;
   realtime     start_edge_time = 0.0;
+  longint      rst_pulse_count = -1;
+  logic        rst_pulse_high = 1'b0;
+
+  // Largest model coefficient of one tile, checked every cycle
+  int          coef_watch = -1;
+  real         coef_peak = 0.0;
+  longint      coef_peak_count = 0;
 
   // Output statistics
   longint      valid_outputs = 0;
@@ -471,6 +481,20 @@ module hsc_tb;
     end
   endtask
 
+  // Track the largest coefficient
+  task automatic coef_observe();
+    real re;
+    real im;
+    real magnitude;
+    re = real'(model.coef_re(coef_watch));
+    im = real'(model.coef_im(coef_watch));
+    magnitude = $sqrt(re * re + im * im);
+    if (magnitude > coef_peak) begin
+      coef_peak = magnitude;
+      coef_peak_count = count_now;
+    end
+  endtask
+
   // Clock domain: reset pin, groups, model and output check
   always @(posedge clk) begin
     logic        group_valid;
@@ -489,6 +513,19 @@ module hsc_tb;
       fft_measure = 1'b0;
     end
 
+    // Raise rst_n again one cycle after a pulse
+    if (rst_pulse_high) begin
+      rst_pulse_high = 1'b0;
+      rst_release_req = 1'b1;
+    end
+
+    // Drop rst_n for one cycle on the edge into the chosen COUNT
+    if (running && rst_pulse_count >= 0 && count_now + 1 == rst_pulse_count) begin
+      rst_assert_req = 1'b1;
+      rst_pulse_high = 1'b1;
+      rst_pulse_count = -1;
+    end
+
     // Drive rst_n on this clock
     if (rst_assert_req || (rst_fall_armed && $realtime < rst_fall_time
                            && $realtime + clk_period >= rst_fall_time)) begin
@@ -501,7 +538,7 @@ module hsc_tb;
     if (rst_release_req) begin
       rst_n <= 1'b1;
       rst_release_req = 1'b0;
-      start_edge = clk_edge + 2;
+      start_edge = clk_edge + 4;
       $display("[%0.1f ns] rst_n driven high", $realtime);
     end
 
@@ -564,6 +601,8 @@ module hsc_tb;
       end
       if (watch_on)
         watch_sample();
+      if (coef_watch >= 0)
+        coef_observe();
     end else begin
       // Samples offered during reset must be dropped
       adc_valid <= 1'b1;
@@ -1742,28 +1781,37 @@ module hsc_tb;
     meter_window(1, on_at + 10000, 512);
     meter_check(5.0, 100.0, "weak tone harmonic");
     check_timer_snapshot(7);
+
+    // Capture with adc_valid clear in every other group, tiles and tracker A off
+    tone_freq[0] = 32'd100 << 22;
+    tone_amp[0] = 1500.0;
+    tone_amp[1] = 0.0;
+    spur_count = 0;
+    valid_alternate = 1'b1;
+    reg_write(trk_cfg_addr(0), trk_word(1'b0, 0, 20, 24));
+    for (int t = 0; t < 3; t++)
+      reg_write(tile_cfg_addr(t), tile_word(1'b0, 1'b0, 1'(t == 2), 1'b0, 2 + t % 2, 9));
+    reg_write(FFT_CTRL_ADDR, fft_word(1'b1, 1'b0, 1'b1, 8));
+    apply_armed(120, at);
+    progress("capture of a bin-100 tone with adc_valid alternating");
+    fft_wait(at);
+
+    // Zeros in the gaps halve the tone and put images 128 bins away, so bin 100 holds
+    // a quarter of 16 A, as a full capture of amplitude A / 2 would
+    check_fft_result(100, "alternating valid");
+    check_fft_peak(750.0, "alternating valid");
+    expect_read(trk_freq_addr(0), 32'd100 << 22, "tracker A seeded from the capture with gaps");
+    reg_write(IRQ_STATUS_ADDR, 32'h1);
+    valid_alternate = 1'b0;
   endtask
 
-  // sram_rewrite run
-
-  // Twiddle read whose clk-side access falls in the cycle of an FFT start.
-  // The crossing delay depends only on the phase of hclk against clk, which repeats
-  // after the common period of both clocks. A COUNT read issued a whole number of
-  // common periods earlier therefore gives the COUNT of the twiddle access.
-  task automatic twiddle_start_race(input int e, output longint start_at);
-    longint      clk_ps;
-    longint      hclk_ps;
-    longint      a;
-    longint      b;
-    longint      r;
-    longint      common_cycles;
-    longint      periods;
-    realtime     common_ns;
-    realtime     issued;
-    realtime     target;
-    logic [31:0] count_seen;
-    logic [31:0] rdata;
-    logic        resp;
+  // Common period of clk and hclk, after which their phase repeats
+  function automatic void common_period(output longint cycles, output realtime span_ns);
+    longint clk_ps;
+    longint hclk_ps;
+    longint a;
+    longint b;
+    longint r;
     clk_ps = longint'($floor(clk_period * 1000.0 + 0.5));
     hclk_ps = longint'($floor(hclk_period * 1000.0 + 0.5));
     a = clk_ps;
@@ -1773,8 +1821,26 @@ module hsc_tb;
       a = b;
       b = r;
     end
-    common_cycles = hclk_ps / a;
-    common_ns = real'(clk_ps * (hclk_ps / a)) / 1000.0;
+    cycles = hclk_ps / a;
+    span_ns = real'(clk_ps * (hclk_ps / a)) / 1000.0;
+  endfunction
+
+  // sram_rewrite run
+
+  // Twiddle read whose clk-side access falls in the cycle of an FFT start.
+  // The crossing delay depends only on the phase of hclk against clk, which repeats
+  // after the common period of both clocks. A COUNT read issued a whole number of
+  // common periods earlier therefore gives the COUNT of the twiddle access.
+  task automatic twiddle_start_race(input int e, output longint start_at);
+    longint      common_cycles;
+    longint      periods;
+    realtime     common_ns;
+    realtime     issued;
+    realtime     target;
+    logic [31:0] count_seen;
+    logic [31:0] rdata;
+    logic        resp;
+    common_period(common_cycles, common_ns);
 
     // Measure the access COUNT of a read issued on a known hclk edge
     @(posedge hclk);
@@ -2168,6 +2234,199 @@ module hsc_tb;
     wait_count(count_now + 200);
   endtask
 
+  // clean_tone run
+
+  // A clean tone at fs/16 (F = 2^28) with an order-2 tile adapting on it. Its twice-phase
+  // cosine is orthogonal to the tone over any 16 consecutive samples, so with lanes drawn
+  // evenly the tile only sees gradient noise.
+  //
+  // Bound the coefficient by that noise. Each update correlates a residual of 16 A cos
+  // with a table value of 8191 cos at twice the phase, which adds noise of rms
+  // 16 A 8191 / 2 / 2^(13 + SHIFT) to each part, while the loop pulls each part back by
+  // 8191^2 / 2 / 2^(28 + SHIFT) = 2^-(3 + SHIFT) per update. The steady rms of each part is
+  // the noise over sqrt(2 x 2^-(3 + SHIFT)), which is A coefficient steps at SHIFT 8, so
+  // the magnitude is about 1.4 A (2,550 for A = 1,800). Lanes of successive groups share
+  // one LFSR bit, so the noise is not white, and the bound allows 8 A. With the lane fixed
+  // at m mod 4 the mean gradient is not zero, and the coefficient settles at up to 1.1 times
+  // the tone amplitude (1.1 x 64 A, about 127,000), nearly nine times the bound.
+  //
+  // The spur that the tile adds is 16 x - dout, and the input has nothing at 562.5 MHz, so
+  // the meter on dout at 2F measures it. At the bound it is |c| 8191 / 2^15 = 2 A, an
+  // eighth of the tone's 16 A.
+  task automatic run_clean_tone();
+    localparam logic [31:0] TONE_STEP = 32'h1000_0000;
+    localparam real         AMPLITUDE = 1800.0;
+    longint      on_at;
+    logic [31:0] data;
+    real         bound;
+    real         re;
+    real         im;
+    real         magnitude;
+    real         spur;
+    real         tone;
+    bound = 8.0 * AMPLITUDE;
+    tone_freq[0] = TONE_STEP;
+    tone_amp[0] = AMPLITUDE;
+    tone_phase[0] = rand32();
+    spur_count = 0;
+    noise_amp = 0;
+    meter_count = 2;
+    meter_step[0] = 2 * TONE_STEP;
+    meter_step[1] = TONE_STEP;
+
+    // Apply SHIFT before the enable, because the first update after an enable reads SHIFT
+    // one cycle earlier and would otherwise take the whole step of SHIFT 0
+    reg_write(trk_freq_addr(0), TONE_STEP);
+    reg_write(tile_cfg_addr(0), tile_word(1'b0, 1'b1, 1'b0, 1'b0, 2, 8));
+    apply_armed(120, on_at);
+    wait_count(on_at + 2);
+    reg_write(tile_cfg_addr(0), tile_word(1'b1, 1'b1, 1'b0, 1'b0, 2, 8));
+    on_at = count_now + 400;
+    apply_at(on_at);
+    meter_window(0, on_at - 300, 256);
+    spur = $sqrt(meter_power(0, 0));
+    tone = $sqrt(meter_power(0, 1));
+    $display("before adaptation: 562.5 MHz %0.2f, tone %0.2f (dout LSB)", spur, tone);
+    if (tone < 7.0 * AMPLITUDE || tone > 9.0 * AMPLITUDE)
+      fail($sformatf("tone measured at %0.1f, expected about %0.1f", tone, 8.0 * AMPLITUDE));
+    if (spur > 0.01 * tone)
+      fail($sformatf("input already holds 562.5 MHz at %0.1f", spur));
+
+    // Watch the live coefficient from the apply on
+    wait_count(on_at);
+    coef_watch = 0;
+    coef_peak = 0.0;
+    progress($sformatf("order-2 tile adapting on a clean fs/16 tone from COUNT %0d", on_at));
+    for (int w = 1; w <= 4; w++) begin
+      meter_window(1, on_at + 2000 * w, 512);
+      reg_read(coef_re_addr(0), data);
+      re = real'($signed(data));
+      reg_read(coef_im_addr(0), data);
+      im = real'($signed(data));
+      magnitude = $sqrt(re * re + im * im);
+      spur = $sqrt(meter_power(1, 0));
+      tone = $sqrt(meter_power(1, 1));
+      $display("after %0d groups: coefficient %0d %0d (|c| %0.0f, bound %0.0f), 562.5 MHz %0.2f, tone %0.2f",
+               2000 * w, int'(re), int'(im), magnitude, bound, spur, tone);
+      if (magnitude > bound)
+        fail($sformatf("coefficient %0.0f above the gradient-noise bound %0.0f", magnitude, bound));
+      if (spur * 8.0 > tone)
+        fail($sformatf("tile adds %0.1f at 562.5 MHz against a tone of %0.1f", spur, tone));
+    end
+    coef_watch = -1;
+    $display("largest coefficient %0.0f at COUNT %0d, bound %0.0f", coef_peak, coef_peak_count, bound);
+    if (coef_peak > bound)
+      fail($sformatf("coefficient reached %0.0f at COUNT %0d, above the bound %0.0f",
+                     coef_peak, coef_peak_count, bound));
+  endtask
+
+  // reset_pulse run
+
+  // One-cycle rst_n pulse whose reset edge falls offset clk cycles after the edge on
+  // which the clk side writes TILE_CFG[0]. A COUNT read calibrates the crossing, since the
+  // write issued a whole number of common periods later is performed in the same phase.
+  task automatic pulse_during_write(input int offset, input logic [31:0] value, input logic [31:0] next_value);
+    longint      common_cycles;
+    longint      periods;
+    longint      write_count;
+    longint      at;
+    realtime     common_ns;
+    realtime     issued;
+    realtime     target;
+    realtime     clear_time;
+    realtime     ended;
+    realtime     reset_edge_time;
+    logic [31:0] count_seen;
+    logic [31:0] rdata;
+    logic        resp;
+    int          waits;
+    common_period(common_cycles, common_ns);
+
+    // Find the access COUNT of a transfer issued on a known hclk edge
+    @(posedge hclk);
+    ahb_edge_time = $realtime;
+    reg_read(COUNT_ADDR, count_seen);
+    issued = ahb_issue_time;
+    periods = 1;
+    while (longint'(count_seen) + periods * common_cycles < count_now + 50)
+      periods = periods + 1;
+    write_count = longint'(count_seen) + periods * common_cycles;
+    target = issued + real'(periods) * common_ns;
+    rst_pulse_count = write_count + offset - 2;
+
+    // Issue the write on the same hclk phase
+    while ($realtime < target - 0.001)
+      @(posedge hclk);
+    if ($realtime > target + 0.001)
+      fail($sformatf("hclk edge for the write missed: %0.3f ns, wanted %0.3f ns", $realtime, target));
+    ahb_edge_time = $realtime;
+    bus_raw(1'b1, tile_cfg_addr(0), value, rdata, resp);
+    waits = last_waits;
+    ended = ahb_edge_time;
+    while (!(running && start_edge_time > target))
+      @(posedge clk);
+
+    // The pulse's first reset edge lies two edges before the last
+    reset_edge_time = start_edge_time - 2.0 * clk_period;
+    progress($sformatf("reset edge %0d cycles after the write of COUNT %0d and %0.3f ns after the request rose: %s after %0d wait states, %0.3f ns after the reset edge",
+                       offset, write_count, reset_edge_time - (target + 2.0 * hclk_period),
+                       resp === 1'b1 ? "ERROR" : "OKAY", waits, ended - reset_edge_time));
+    if (ended < reset_edge_time)
+      fail("write ended before the reset edge, so the case was not reached");
+
+    // Bound the wait states. The reset edge falls at most six hclk cycles after the issue,
+    // its status reaches the slave within three more and an ERROR takes two.
+    if (waits > 12)
+      fail($sformatf("write open at a one-cycle reset took %0d wait states", waits));
+    if (offset <= 0 && resp !== 1'b1)
+      fail($sformatf("write not performed before the reset edge (offset %0d) ended OKAY", offset));
+
+    // First access after the reset: two clk and three hclk cycles, plus a status round trip
+    clear_time = start_edge_time + 2.0 * clk_period + 7.0 * hclk_period;
+    @(posedge hclk);
+    while ($realtime + hclk_period < clear_time - 0.001)
+      @(posedge hclk);
+    ahb_edge_time = $realtime;
+    reg_write(tile_cfg_addr(1), next_value);
+    expect_read(tile_cfg_addr(0), 32'd0, "TILE_CFG[0] after a one-cycle reset");
+    expect_read(tile_cfg_addr(1), next_value, "first write after a one-cycle reset");
+
+    // Apply: tile 0 must stay off, so dout follows the model from reset
+    reg_write(trk_freq_addr(0), freq_word(310.0));
+    apply_armed(120, at);
+    wait_count(at + 600);
+    expect_read(tile_cfg_addr(0), 32'd0, "TILE_CFG[0] after the apply");
+    expect_read(coef_re_addr(0), 32'd0, "tile 0 coefficient after the apply");
+    expect_read(coef_im_addr(0), 32'd0, "tile 0 coefficient after the apply");
+  endtask
+
+  task automatic run_reset_pulse();
+    longint      on_at;
+    logic [31:0] value;
+    logic [31:0] next_value;
+    int          offsets[8] = '{-5, -3, -1, 0, 1, 2, 4, 7};
+    two_tone_stimulus(900.0, 350.0, freq_word(310.0), 32'd121 << 22);
+    value = tile_word(1'b1, 1'b1, 1'b0, 1'b0, 2, 4);
+    next_value = tile_word(1'b1, 1'b1, 1'b0, 1'b0, 2, 3);
+
+    // Writes open at a one-cycle reset, tiles idle
+    foreach (offsets[i]) begin
+      pulse_during_write(offsets[i], value, next_value);
+      reg_write(tile_cfg_addr(1), tile_word(1'b0, 1'b0, 1'b0, 1'b0, 2, 3));
+      apply_armed(120, on_at);
+      wait_count(on_at + 20);
+    end
+
+    // Same with every tile adapting when the pulse comes
+    reg_write(trk_freq_addr(0), freq_word(310.0));
+    reg_write(trk_freq_addr(1), 32'd121 << 22);
+    stage_all_tiles(3);
+    apply_armed(120, on_at);
+    progress("all tiles adapting before a one-cycle reset");
+    wait_count(on_at + 1500);
+    pulse_during_write(2, value, next_value);
+  endtask
+
   // Main
   initial begin : main
     longint phase_ps;
@@ -2231,6 +2490,8 @@ module hsc_tb;
       "fold_fs4": run_fold_fs4();
       "orders23": run_orders23();
       "sram_rewrite": run_sram_rewrite();
+      "clean_tone": run_clean_tone();
+      "reset_pulse": run_reset_pulse();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 

@@ -19,6 +19,8 @@ runs=(
   "+test=fold_fs4"
   "+test=orders23"
   "+test=sram_rewrite"
+  "+test=clean_tone"
+  "+test=reset_pulse"
 )
 
 # Build the bench
