@@ -1,0 +1,382 @@
+# Top floorplan
+source [file dirname [file normalize [info script]]]/../common/openroad.tcl
+source [file dirname [file normalize [info script]]]/settings.tcl
+
+set scripts_dir [file normalize [file dirname [info script]]/../../scripts]
+set report_dir $::env(HSC_REPORTS)
+file mkdir $report_dir
+
+# Read the netlist with its macros
+read_libraries
+read_macro_libraries
+read_lef $tech_lef
+foreach lef [concat $cell_lefs $sram_lefs [list $::env(HSC_TILE_LEF)]] {
+  read_lef $lef
+}
+read_verilog $::env(HSC_NETLIST)
+link_design $::env(HSC_TOP)
+read_constraints
+
+set db [ord::get_db]
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# Buffer every data port
+buffer_ports -buffer_cell $port_driver
+
+# Find the macros
+set tiles [macros_of $block $tile_master]
+set srams {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] && [[$inst getMaster] getName] ne $tile_master} {
+    lappend srams $inst
+  }
+}
+if {[llength $tiles] != 8} {
+  error "expected eight $tile_master instances, found [llength $tiles]"
+}
+set tile_master_db [[lindex $tiles 0] getMaster]
+set tile_width [expr {[$tile_master_db getWidth] / double($dbu)}]
+set tile_height [expr {[$tile_master_db getHeight] / double($dbu)}]
+
+# Sum the areas that utilization counts, each flop at its scan twin's size
+set own_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock]} {
+    continue
+  }
+  if {[info exists scan_twin([$master getName])]} {
+    set master [$db findMaster $scan_twin([$master getName])]
+  }
+  set own_area [expr {$own_area + [master_area $master]}]
+}
+lassign [tile_cell_area] tile_area tile_area_source
+set memory_area [sram_area $block]
+set used_area [expr {$own_area + [llength $tiles] * $tile_area + $memory_area}]
+
+# Derive the outline
+# Tiles keep the tile flow's 1.728 um grid across, so that their M5 pins and
+# the M7 tracks over them stay on the top's tracks in R0 and MX, and the core
+# edge starts one step in. Each tile row is flush with the core edge, so no
+# short rows lie outside it. The tile channels are the planned 6 um on that
+# grid. The east column holds two SRAM columns, each with a logic channel of
+# 6 um on its west, pin side. Two SRAMs stack beside each tile row. The
+# smallest core is then
+#   width  = west band + 4 tiles + 3 tile channels + 2 (SRAM channel + SRAM)
+#   height = 2 tile heights + spine,
+# with no west band. The core area for the target is (own cells + eight
+# tiles' cells + SRAMs) / 52%. Any area beyond the smallest core becomes a
+# west band, where the input registers and the AHB-Lite slave sit. The report
+# floorplan.txt gives the resulting figures.
+#
+# The spine is widened from the 22 um minimum to 28 um, because at the first
+# placement about 1,000 nets crossed it beside tile column 2 and global
+# routing overflowed by 30,000 on M2 and M4. With 28 um the overflow was 427,
+# and utilization falls to about 50%.
+set step_x 1.728
+set margin_x $step_x
+set margin_y [expr {4 * $row_height}]
+set tile_channel [expr {round($channel_width / $step_x) * $step_x}]
+set sram_step_x $site_width
+set sram_step_y 0.048
+set sram_channel [expr {ceil($channel_width / $sram_step_x - 1e-9) * $sram_step_x}]
+set sram_width 0.0
+set sram_height 0.0
+foreach inst $srams {
+  set sram_width [expr {max($sram_width, [[$inst getMaster] getWidth] / double($dbu))}]
+  set sram_height [expr {max($sram_height, [[$inst getMaster] getHeight] / double($dbu))}]
+}
+set sram_stack [expr {int(floor($tile_height / $sram_height))}]
+set sram_columns [expr {int(ceil([llength $srams] / (2.0 * $sram_stack)))}]
+set spine [expr {ceil($spine_width / $row_height - 1e-9) * $row_height}]
+set core_height [expr {2 * $tile_height + $spine}]
+set tiles_width [expr {4 * $tile_width + 3 * $tile_channel}]
+
+# SRAM column origins east of the tiles, and the east core edge
+proc east_columns {tiles_end} {
+  global sram_columns sram_channel sram_width sram_step_x site_width margin_x
+  set columns {}
+  set x $tiles_end
+  for {set column 0} {$column < $sram_columns} {incr column} {
+    set x [expr {ceil(($x + $sram_channel) / $sram_step_x - 1e-9) * $sram_step_x}]
+    lappend columns $x
+    set x [expr {$x + $sram_width}]
+  }
+  set edge [expr {$margin_x + ceil(($x - $margin_x) / $site_width - 1e-9) * $site_width}]
+  return [list $columns $edge]
+}
+set minimum_width [expr {[lindex [east_columns [expr {$margin_x + $tiles_width}]] 1] - $margin_x}]
+set core_target [expr {$used_area / $target_utilization}]
+set west_band [expr {max(0.0, ceil(($core_target / $core_height - $minimum_width) / $step_x - 1e-9) * $step_x)}]
+set tile_x0 [expr {$margin_x + $west_band}]
+lassign [east_columns [expr {$tile_x0 + $tiles_width}]] column_x core_x1
+set core_width [expr {$core_x1 - $margin_x}]
+set die_width [expr {$core_x1 + $margin_x}]
+set die_height [expr {$core_height + 2 * $margin_y}]
+initialize_floorplan -site $site_name \
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $margin_x $margin_y [expr {$margin_x + $core_width}] [expr {$margin_y + $core_height}]]
+source $platform_dir/openRoad/make_tracks.tcl
+set_design_rules $top_signal_layer
+
+# Swap flops for scan flops
+source $scripts_dir/scan_swap.tcl
+
+# Place the tiles
+# Tiles 0 to 3 form the south row in R0 and 4 to 7 the north row in MX, west
+# to east, so that every tile's pins face the spine.
+set core_y0 $margin_y
+set core_y1 [expr {$margin_y + $core_height}]
+foreach inst $tiles index {0 1 2 3 4 5 6 7} {
+  set column [expr {$index % 4}]
+  set x [expr {$tile_x0 + $column * ($tile_width + $tile_channel)}]
+  if {$index < 4} {
+    place_macro -macro_name [$inst getName] -location [list $x $core_y0] -orientation R0 -exact
+  } else {
+    place_macro -macro_name [$inst getName] -location [list $x [expr {$core_y1 - $tile_height}]] -orientation MX -exact
+  }
+}
+
+# Place the SRAMs in the east column, pins west
+# The FFT's data banks take the outer column, pair A south and pair B north.
+# The ring and the twiddle store take the inner column, next to the spine,
+# since the spine carries their register-bus and coefficient traffic. SRAM
+# origins sit on the M4 pitch up, so that their M4 pins meet M4 tracks, and
+# on the site grid across.
+proc column_slots {x} {
+  global core_y0 core_y1 sram_stack sram_step_y sram_height
+  set south {}
+  set y $core_y0
+  for {set level 0} {$level < $sram_stack} {incr level} {
+    set y [expr {ceil($y / $sram_step_y - 1e-9) * $sram_step_y}]
+    lappend south [list $x $y]
+    set y [expr {$y + $sram_height}]
+  }
+  set north {}
+  set y $core_y1
+  for {set level 0} {$level < $sram_stack} {incr level} {
+    set y [expr {floor(($y - $sram_height) / $sram_step_y + 1e-9) * $sram_step_y}]
+    lappend north [list $x $y]
+  }
+  return [list $south $north]
+}
+
+# Fill the outer column bottom-up in the south and top-down in the north
+lassign [column_slots [lindex $column_x end]] south north
+set slots [concat $south $north]
+
+# Fill the inner columns from the spine outward
+foreach x [lreverse [lrange $column_x 0 end-1]] {
+  lassign [column_slots $x] south north
+  foreach below [lreverse $south] above [lreverse $north] {
+    lappend slots $below $above
+  }
+}
+set banks {}
+set others {}
+foreach inst $srams {
+  if {[string match *u_fft.u_bank* [$inst getName]]} {
+    lappend banks [list [$inst getName] $inst]
+  } else {
+    lappend others [list [$inst getName] $inst]
+  }
+}
+set ordered [lmap entry [concat [lsort -dictionary -index 0 $banks] [lsort -dictionary -index 0 $others]] {lindex $entry 1}]
+if {[llength $ordered] > [llength $slots]} {
+  error "[llength $ordered] SRAMs for [llength $slots] places in the east column"
+}
+foreach inst $ordered slot [lrange $slots 0 [expr {[llength $ordered] - 1}]] {
+  place_macro -macro_name [$inst getName] -location $slot -orientation R0 -exact
+}
+foreach inst [concat $tiles $srams] {
+  $inst setPlacementStatus FIRM
+}
+
+# Cut rows under the macros and insert taps
+# The halo keeps cells off the macro edges and clear of their pins. It leaves
+# 3.0 um of rows in a tile channel and 3.9 um in an SRAM channel.
+tapcell -distance 25 -tapcell_master $tap_cell -endcap_master $tap_cell \
+  -halo_width_x $macro_halo -halo_width_y $macro_halo
+
+# Keep logic out of the tile channels
+# They carry the spine's branches to the tiles and repeaters, so global
+# placement sees a soft blockage there and repair may still buffer in them.
+proc add_soft_blockage {block x0 y0 x1 y1} {
+  set dbu [$block getDbUnitsPerMicron]
+  set blockage [odb::dbBlockage_create $block \
+    [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] \
+    [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]]
+  $blockage setSoft
+}
+for {set column 0} {$column < 3} {incr column} {
+  set x0 [expr {$tile_x0 + ($column + 1) * $tile_width + $column * $tile_channel}]
+  set x1 [expr {$x0 + $tile_channel}]
+  add_soft_blockage $block $x0 $core_y0 $x1 [expr {$core_y0 + $tile_height}]
+  add_soft_blockage $block $x0 [expr {$core_y1 - $tile_height}] $x1 $core_y1
+}
+
+# Place the pins
+# Every pin sits in the spine band, since the tile rows and the SRAMs block
+# the lower layers along the rest of both edges. clk takes the middle of the
+# west band, the converter input and the resets the middle half around it,
+# the AHB-Lite inputs the south quarter and its outputs with the scan inputs
+# the north quarter. The corrected output takes the middle of the east band,
+# with irq and the scan outputs on either side.
+set band_y0 [expr {$core_y0 + $tile_height}]
+set band_y1 [expr {$band_y0 + $spine}]
+proc band {fraction0 fraction1} {
+  global band_y0 band_y1
+  set span [expr {$band_y1 - $band_y0}]
+  return [format "%.3f-%.3f" [expr {$band_y0 + $fraction0 * $span}] [expr {$band_y0 + $fraction1 * $span}]]
+}
+proc port_names {pattern {direction ""}} {
+  set names {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    if {![string match $pattern [$bterm getName]]} {
+      continue
+    }
+    if {$direction ne "" && [$bterm getIoType] ne $direction} {
+      continue
+    }
+    lappend names [$bterm getName]
+  }
+  return $names
+}
+set middle_y [expr {round((($band_y0 + $band_y1) / 2 - 0.012) / 0.048) * 0.048 + 0.012}]
+place_pin -pin_name clk -layer M4 -location [list 0.096 $middle_y] -pin_size {0.192 0.024}
+set_io_pin_constraint -region left:[band 0.25 0.75] \
+  -pin_names [concat [port_names adc_*] rst_n hclk hresetn]
+set_io_pin_constraint -region left:[band 0.0 0.25] -pin_names [port_names ahb_* INPUT]
+set_io_pin_constraint -region left:[band 0.75 1.0] \
+  -pin_names [concat [port_names ahb_* OUTPUT] [port_names scan_in*] scan_en]
+set_io_pin_constraint -region right:[band 0.15 0.85] -pin_names [port_names dout_*]
+set_io_pin_constraint -region right:[band 0.0 0.15] -pin_names irq
+set_io_pin_constraint -region right:[band 0.85 1.0] -pin_names [port_names scan_out*]
+place_pins -hor_layers $pin_layers -ver_layers M5 -min_distance 2 -min_distance_in_tracks
+
+# Anchor the port registers beside their pins
+# The converter's 578 ps leaves about 250 ps from a west pin to its input
+# register, and global placement otherwise pulled the registers 370 um east
+# toward their loads. Each register that a port reaches through at most
+# four cells is fixed in the first free sites of the row at its pin, so the
+# placer puts the gates between them. The output registers are held at the
+# east edge the same way.
+proc ports_near {iterm forward depth} {
+  set found {}
+  set net [$iterm getNet]
+  if {$net eq "NULL" || $depth == 0} {
+    return $found
+  }
+  foreach bterm [$net getBTerms] {
+    lappend found [list $bterm [llength [$net getITerms]]]
+  }
+  foreach other [$net getITerms] {
+    set inst [$other getInst]
+    if {[$other isOutputSignal] == $forward || [[$inst getMaster] isBlock]} {
+      continue
+    }
+    foreach pin [$inst getITerms] {
+      if {[$pin isOutputSignal] == $forward && [$pin getSigType] eq "SIGNAL"} {
+        foreach entry [ports_near $pin $forward [expr {$depth - 1}]] {
+          lappend found [list [lindex $entry 0] [expr {[lindex $entry 1] + [llength [$net getITerms]]}]]
+        }
+      }
+    }
+  }
+  return $found
+}
+proc place_in_row {block inst y from step} {
+  global taken_boxes
+  set width [[$inst getMaster] getWidth]
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {$y < [$box yMin] || $y >= [$box yMax] || $from < [$box xMin] || $from >= [$box xMax]} {
+      continue
+    }
+    set site [[$row getSite] getWidth]
+    set x [expr {[$box xMin] + ($from - [$box xMin]) / $site * $site}]
+    if {$step < 0} {
+      set x [expr {$x - $width}]
+    }
+    while {[$box xMin] <= $x && $x + $width <= [$box xMax]} {
+      set clear 1
+      foreach taken $taken_boxes {
+        lassign $taken x0 y0 x1 y1
+        if {$y0 < [$box yMax] && $y1 > [$box yMin] && $x0 < $x + $width && $x1 > $x} {
+          set clear 0
+          break
+        }
+      }
+      if {$clear} {
+        $inst setOrient [$row getOrient]
+        $inst setLocation $x [$box yMin]
+        $inst setPlacementStatus FIRM
+        lappend taken_boxes [list $x [$box yMin] [expr {$x + $width}] [$box yMax]]
+        return 1
+      }
+      set x [expr {$x + $step * $site}]
+    }
+  }
+  return 0
+}
+proc anchor_registers {block pattern forward from step} {
+  set count 0
+  foreach inst [$block getInsts] {
+    if {![string match $pattern [$inst getName]]} {
+      continue
+    }
+    set pin [$inst findITerm [expr {$forward ? "QN" : "D"}]]
+    set ports [lsort -integer -index 1 [ports_near $pin $forward 4]]
+    if {![llength $ports]} {
+      continue
+    }
+    set box [[lindex [[lindex $ports 0 0] getBPins] 0] getBBox]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    if {[place_in_row $block $inst $y $from $step]} {
+      incr count
+    }
+  }
+  puts "Anchored $count registers matching $pattern"
+}
+set site_dbu [expr {round($site_width * $dbu)}]
+set taken_boxes {}
+foreach inst [$block getInsts] {
+  if {[$inst isPlaced] && ![[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend taken_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+anchor_registers $block u_input_stage.* 0 [expr {round($margin_x * $dbu) + 4 * $site_dbu}] $site_dbu
+anchor_registers $block u_output_stage.dout* 1 [expr {round($core_x1 * $dbu) - 4 * $site_dbu}] -$site_dbu
+
+# Give every constant load its own tie cell
+# A tie that drives a tile pin lands on the tile, so it is left unplaced for
+# global placement to move.
+foreach {cell port} [list $tie_lo_cell $tie_lo_port $tie_hi_cell $tie_hi_port] {
+  repair_tie_fanout [lindex [get_lib_pins */$cell/$port] 0]
+}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] in [list $tie_lo_cell $tie_hi_cell]} {
+    $inst setPlacementStatus NONE
+  }
+}
+
+# Report the outline
+set core_area [expr {$core_width * $core_height}]
+set report [open [file join $report_dir floorplan.txt] w]
+puts $report [format "die_um              %.3f x %.3f (%.2f to 1)" $die_width $die_height [expr {$die_width / $die_height}]]
+puts $report [format "core_um             %.3f x %.3f" $core_width $core_height]
+puts $report [format "tile_um             %.3f x %.3f" $tile_width $tile_height]
+puts $report [format "spine_um            %.3f" $spine]
+puts $report [format "tile_channel_um     %.3f" $tile_channel]
+puts $report [format "sram_channel_um     %.3f" $sram_channel]
+puts $report [format "west_band_um        %.3f" $west_band]
+puts $report [format "own_cell_area_um2   %.1f (flops at scan size)" $own_area]
+puts $report [format "tile_cell_area_um2  %.1f each (%s)" $tile_area $tile_area_source]
+puts $report [format "sram_area_um2       %.1f" $memory_area]
+puts $report [format "utilization         %.1f%% (target %.0f%%)" [expr {100.0 * $used_area / $core_area}] [expr {100.0 * $target_utilization}]]
+close $report
+puts [exec cat [file join $report_dir floorplan.txt]]
+
+write_stage $::env(HSC_OUT)

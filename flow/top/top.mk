@@ -1,0 +1,112 @@
+# Top-level flow, included by the Makefile
+
+TOP := hsc_top
+TOP_DIR := build/$(TOP)
+TOP_JSON ?= design.json
+ifneq ($(wildcard $(TOP_JSON)),)
+TOP_FILES ?= $(call design_field,$(TOP_JSON),files)
+TOP_INCLUDES ?= $(call design_field,$(TOP_JSON),inc)
+TOP_DEFINES ?= $(call design_field,$(TOP_JSON),defines)
+else
+TOP_FILES ?= $(sort $(wildcard rtl/*.sv))
+TOP_INCLUDES ?=
+TOP_DEFINES ?=
+endif
+
+# The tiles and SRAMs are black boxes at this level, so the tile's own files
+# are read only for its ports.
+TOP_RTL := $(filter-out $(filter-out rtl/hsc_pkg.sv rtl/hsc_clock_gate.sv,$(TILE_FILES)),$(filter rtl/%,$(TOP_FILES)))
+TOP_MACRO_LIBS := $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x64.lib \
+  $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram7_256x32.lib
+
+# Tile views
+# The floorplan takes the tile's abstract and its measured cell area at
+# global placement. TILE_LEF can point at another abstract of the same size
+# while the tile is not yet hardened.
+TILE_LEF ?= $(TILE_DIR)/$(TILE).lef
+TILE_LIB_DIR ?= $(TILE_DIR)
+TILE_AREA_ODB ?= $(TILE_DIR)/3_1_gpl.odb
+TILE_VIEWS = $(TILE_LEF) $(wildcard $(TILE_AREA_ODB) $(TILE_LIB_DIR)/$(TILE)_ss.lib $(TILE_LIB_DIR)/$(TILE)_ff.lib)
+
+# Top settings
+TOP_ABC ?= speed
+TOP_SYNTH_ARGS ?=
+TOP_SDC := constraints/hsc_top_func.sdc
+TOP_LOGS := $(TOP_DIR)/logs
+TOP_REPORTS := $(TOP_DIR)/reports
+TOP_STAMPS := $(TOP_DIR)/stamps
+TOP_TCL := flow/top/settings.tcl $(COMMON_TCL)
+TOP_ENV = THREADS=$(THREADS) HSC_TOP=$(TOP) HSC_REPORTS=$(TOP_REPORTS) HSC_SDC=$(TOP_SDC) \
+  HSC_TILE_LEF=$(TILE_LEF) HSC_TILE_LIB_DIR=$(TILE_LIB_DIR) HSC_TILE_ODB=$(TILE_AREA_ODB)
+
+.PHONY: top top-synth top-floorplan top-pdn top-gpl top-place floorplan-check clean-top
+top: top-place
+top-synth: $(TOP_DIR)/synth.v
+top-floorplan: $(TOP_DIR)/1_floorplan.odb
+top-pdn: $(TOP_DIR)/2_pdn.odb
+top-gpl: $(TOP_DIR)/3_1_gpl.odb
+top-place: $(TOP_DIR)/3_place.odb
+
+# Synthesis
+$(TOP_STAMPS)/synth: FORCE
+	@$(STAMP) $@ $(TOP_RTL) $(TILE_FILES) flow/top/synth.tcl flow/yosys/synth.tcl flow/common/platform.tcl \
+	  scripts/synth_report.py -- \
+	  "inc=$(TOP_INCLUDES)" "defines=$(TOP_DEFINES)" "abc=$(TOP_ABC)" "args=$(TOP_SYNTH_ARGS)" \
+	  "clock=$(CLOCK_PS)" "yosys=$(YOSYS_VERSION)" "platform=$(FLOW_HOME)"
+
+$(TOP_DIR)/synth.v: $(TOP_STAMPS)/synth
+	@HSC_TOP=$(TOP) HSC_FILES="$(TOP_RTL)" HSC_INCLUDES="$(TOP_INCLUDES)" HSC_DEFINES="$(TOP_DEFINES)" \
+	  HSC_TILE_FILES="$(TILE_FILES)" HSC_MACRO_LIBS="$(TOP_MACRO_LIBS)" \
+	  HSC_ABC=$(TOP_ABC) HSC_SYNTH_ARGS="$(TOP_SYNTH_ARGS)" HSC_CLOCK_PS=$(CLOCK_PS) \
+	  HSC_REPORTS=$(TOP_REPORTS) HSC_NETLIST=$@.partial \
+	  $(RUN_STAGE) synth $(TOP_LOGS)/1_synth.log $(YOSYS) -c flow/top/synth.tcl
+	@mv $@.partial $@
+	@python3 scripts/synth_report.py $(TOP_REPORTS)/synth_stat.txt $(TOP_REPORTS)/synth_cells.txt
+
+# Floorplan, scan swap, macros, taps and pins
+$(TOP_STAMPS)/floorplan: FORCE $(TOP_DIR)/synth.v
+	@test -f $(TILE_LEF) || { echo "no tile abstract at $(TILE_LEF): harden the tile or set TILE_LEF"; exit 1; }
+	@$(STAMP) $@ $(TOP_DIR)/synth.v $(TILE_VIEWS) flow/top/floorplan.tcl $(TOP_TCL) $(TOP_SDC) \
+	  scripts/scan_swap.tcl scripts/scan_util.tcl -- \
+	  "threads=$(THREADS)" "openroad=$(OPENROAD_VERSION)"
+
+$(TOP_DIR)/1_floorplan.odb: $(TOP_STAMPS)/floorplan
+	@$(TOP_ENV) HSC_NETLIST=$(TOP_DIR)/synth.v HSC_OUT=$@ \
+	  $(RUN_STAGE) floorplan $(TOP_LOGS)/2_floorplan.log $(OPENROAD) -no_init -exit flow/top/floorplan.tcl
+
+# Power grid
+$(TOP_STAMPS)/pdn: FORCE $(TOP_DIR)/1_floorplan.odb
+	@$(STAMP) $@ $(TOP_DIR)/1_floorplan.odb flow/top/pdn.tcl $(TOP_TCL) -- \
+	  "threads=$(THREADS)" "openroad=$(OPENROAD_VERSION)"
+
+$(TOP_DIR)/2_pdn.odb: $(TOP_STAMPS)/pdn
+	@$(TOP_ENV) HSC_IN=$(TOP_DIR)/1_floorplan.odb HSC_OUT=$@ \
+	  $(RUN_STAGE) pdn $(TOP_LOGS)/3_pdn.log $(OPENROAD) -no_init -exit flow/top/pdn.tcl
+
+# Global placement
+$(TOP_STAMPS)/gpl: FORCE $(TOP_DIR)/2_pdn.odb
+	@$(STAMP) $@ $(TOP_DIR)/2_pdn.odb $(TILE_VIEWS) flow/top/global_place.tcl flow/top/scan_stitch.tcl \
+	  scripts/scan_util.tcl $(TOP_TCL) $(TOP_SDC) -- \
+	  "threads=$(THREADS)" "openroad=$(OPENROAD_VERSION)"
+
+$(TOP_DIR)/3_1_gpl.odb: $(TOP_STAMPS)/gpl
+	@$(TOP_ENV) HSC_IN=$(TOP_DIR)/2_pdn.odb HSC_OUT=$@ \
+	  $(RUN_STAGE) gpl $(TOP_LOGS)/4_gpl.log $(OPENROAD) -no_init -exit flow/top/global_place.tcl
+
+# Repair, detailed placement, reports and picture
+$(TOP_STAMPS)/place: FORCE $(TOP_DIR)/3_1_gpl.odb
+	@$(STAMP) $@ $(TOP_DIR)/3_1_gpl.odb $(TILE_VIEWS) flow/top/place.tcl $(TOP_TCL) $(TOP_SDC) -- \
+	  "threads=$(THREADS)" "openroad=$(OPENROAD_VERSION)"
+
+$(TOP_DIR)/3_place.odb: $(TOP_STAMPS)/place
+	@$(TOP_ENV) HSC_IN=$(TOP_DIR)/3_1_gpl.odb HSC_OUT=$@ \
+	  $(RUN_STAGE) place $(TOP_LOGS)/5_place.log $(OPENROAD) -no_init -exit flow/top/place.tcl
+
+# Hold both levels' placed databases to the floorplan targets
+floorplan-check: $(TILE_DIR)/3_1_gpl.odb $(TOP_DIR)/3_1_gpl.odb
+	@THREADS=$(THREADS) HSC_IN=$(TILE_DIR)/3_1_gpl.odb $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl
+	@THREADS=$(THREADS) HSC_IN=$(TOP_DIR)/3_1_gpl.odb HSC_TILE_ODB=$(TILE_AREA_ODB) \
+	  $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl
+
+clean-top:
+	rm -rf $(TOP_DIR)
