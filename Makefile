@@ -142,6 +142,18 @@ tile-bitslice-selftest: $(TILE_DIR)/3_place.odb
 clean-tile:
 	rm -rf $(TILE_DIR)
 
+# Tile abstract from global placement, for the top's floorplan before the
+# tile is hardened
+.PHONY: tile-early-lef
+tile-early-lef: $(TILE_DIR)/$(TILE)_gpl.lef
+
+$(TILE_STAMPS)/abstract_early: FORCE $(TILE_DIR)/3_1_gpl.odb
+	@$(STAMP) $@ $(TILE_DIR)/3_1_gpl.odb flow/tile/abstract_early.tcl -- "openroad=$(OPENROAD_VERSION)"
+
+$(TILE_DIR)/$(TILE)_gpl.lef: $(TILE_STAMPS)/abstract_early
+	@HSC_IN=$(TILE_DIR)/3_1_gpl.odb HSC_OUT=$@ \
+	  $(RUN_STAGE) abstract-early $(TILE_LOGS)/4a_abstract_early.log $(OPENROAD) -no_init -exit flow/tile/abstract_early.tcl
+
 # ---- Tile clock tree, routing, final layout and views ----
 TILE_VIEWS_SDC := constraints/hsc_tile_views.sdc
 TILE_SPEF := $(TILE_DIR)/final.spef

@@ -47,7 +47,8 @@ step "tile flow to global placement" make THREADS="$threads" tile-gpl
 step "tile early sign-off" verdict signoff/hsc_tile.toml -j "$threads" --early build/hsc_tile/3_1_gpl.odb --out build/ci/signoff_tile_early
 step "top synthesis" make THREADS="$threads" top-synth
 step "top early sign-off" verdict signoff/hsc_top.toml -j "$threads" --early build/hsc_top/synth.v --out build/ci/signoff_top_early
-step "floorplan and scan targets" make THREADS="$threads" floorplan-check
+step "tile abstract for the top" make THREADS="$threads" tile-early-lef
+step "floorplan and scan targets" make THREADS="$threads" TILE_LEF=build/hsc_tile/hsc_tile_gpl.lef floorplan-check
 
 wait "$function_checks"
 

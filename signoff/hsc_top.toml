@@ -21,6 +21,20 @@ name = "*"
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 10
 
+# Scan ports in the functional mode, a fifth of the period
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.1778]
+output_ns = [0.0, 0.1778]
+
+# Every port in scan shift, half the 10 ns period
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+
 # Own models, since the kit's OR a write into the old word
 [[macro]]
 name = "fakeram_256x64"
