@@ -70,6 +70,30 @@ overflow and DRC are not measured before routing.
      - 29,662
      - 3,157
      - 51.4%
+   * - top-01
+     - 233a650
+     - top, tile of tile-01's size
+     - detailed placement
+     - -1.0
+     - -1.2
+     - not run
+     - not run
+     - not run
+     - 33,147
+     - 4,213
+     - 50.1%
+   * - top-02
+     - 233a650
+     - top, tile of tile-02's size
+     - detailed placement
+     - -41.2
+     - -67.6
+     - not run
+     - not run
+     - not run
+     - 33,147
+     - 4,213
+     - 50.9%
 
 Cells and area are those of synthesis, buffers included. The top's figures are
 its own logic.
@@ -118,6 +142,22 @@ configuration register::
    u_ctrl.u_regs.snap_request/D   824.0  926.2 -102.3 (VIOLATED)
 
 The apply decision now leaves a flop (commit 196a9bd), found one cycle early.
+
+top-01 and top-02: the top within the bar
+-----------------------------------------
+
+With the apply registered, the input capture registers placed beside the
+``adc_*`` pins and the spine widened to 28.1 um, placement of the top's own
+logic came within 1.0 ps of 888.89 ps (top-01, die 444.7 x 203.0 um, 50.1%).
+The tile of ``QW_DEPTH`` 128 is 5.2 um narrower, so top-02 has a die of
+424.0 x 203.0 um (2.09 to 1) at 50.9%, and its worst path moved to the
+subtract register at the spine centre::
+
+   u_subtract.y_data[32]/D   780.9  822.1  -41.2 (VIOLATED)
+
+That is within the 44 ps allowed before the clock tree, with 3.0% SLVT. The
+subtractor takes the 19-bit spur total and the input sample from opposite
+ends of the spine, so it is the first place to look once the tree is built.
 
 Not checked yet
 ---------------

@@ -12,14 +12,16 @@ AHB-Lite port on a 400 MHz fabric clock.
 ![Placed top level](runs/top_place.png)
 
 The design is **not signed off**. The RTL, model and testbench are complete
-and pass bit-exactly, and both levels are placed. Clock trees, routing, GDS and
-the full sign-off run are the next step.
+and pass bit-exactly, and both levels are placed within the setup bar. Clock
+trees, routing, GDS and the full sign-off run are the next step.
 
 ## Targets and measured results
 
-Figures come from the runs named in `runs/README.rst`, at the commit given
-there. Timing is at the slow corner (SS, 0.63 V, 100 C) with 5% derate and the
-specification's uncertainty, before clock tree synthesis.
+Bench figures come from `tests/bench/run.sh` and `signoff run --only
+lock,design,bench,mutants` at commit 26c7984. Layout figures come from the
+runs named, listed with their commits in `runs/README.rst`. Timing is at the
+slow corner (SS, 0.63 V, 100 C) with 5% derate and the specification's
+uncertainty, with an ideal clock after detailed placement.
 
 | target | specification | measured | source |
 |---|---|---|---|
@@ -27,34 +29,48 @@ specification's uncertainty, before clock tree synthesis.
 | input to output latency | at most 4 cycles | 4 | bench `workload` |
 | LMS loop | at most 16 cycles | 12 | bench `workload` |
 | capture, transform and search | at most 7,000 cycles | 5,836 (to `irq`) | bench `workload` |
-| bit-exact output against the model | every cycle, all runs | 10 of 10 runs | `tests/bench/run.sh` |
+| output bit-exact with the model | every cycle of every run | 12 of 12 runs | bench |
+| mutants caught | 85% of 30, 70% of 20 in control | 28 of 30, 17 of 20 | sign-off at the top |
 | tile cells (estimate) | about 27,000 | 36,228 at `QW_DEPTH` 128 | run tile-02 |
-| top's own cells (estimate) | about 19,000 | see runs | run top-01 |
+| top's own cells (estimate) | about 19,000 | 33,147 | run top-02 |
 | tile utilization at start | 58% | 58.5% | run tile-02 |
-| top utilization at start | 52% | 51.4% | run top-01 |
-| tile setup slack after placement | 888.89 ps, within 44 ps before the tree | see runs | run tile-02 |
-| top setup slack after placement | 888.89 ps, within 44 ps before the tree | see runs | run top-01 |
-| SLVT share | at most 28% | tile 15.1% (run tile-01) | flow reports |
+| top utilization at start | 52% | 50.9% | run top-02 |
+| top aspect ratio | about 2 to 1 | 424.0 x 203.0 um, 2.09 to 1 | run top-02 |
+| tile setup slack after placement | within about 44 ps of 888.89 ps | -0.2 ps | run tile-02 |
+| top setup slack after placement | within about 44 ps of 888.89 ps | -41.2 ps | run top-02 |
+| SLVT share | at most 28% | tile 14.2%, top 3.0% | runs tile-02, top-02 |
+| bit-slice registers on their sites | within one row, in bit order | 1,252 of 1,252 after placement | run tile-01 |
 | static IR drop | 1.0% tile, 2.0% top | not measured yet | |
 | sign-off | SIGNOFF PASS at both levels | not run whole yet | |
 
 ## Closed and open
 
-Closed: specification, interface and review table; bit-exact reference model
-with its own self-test; full RTL at the specification's size; the
-self-checking testbench with ten runs; tile flow through placement with
-bit-slice placement and four scan chains; top floorplan with the tiles in two
-rows either side of the spine and the SRAMs in the east column.
+Closed: specification, interface and review table (R1 to R17); the
+bit-exact reference model with its own self-test; the full RTL at the
+specification's size; the self-checking testbench with twelve runs, which
+also catches the mutants that sign-off draws; the tile flow through placement
+with bit-slice placement and four scan chains; the top floorplan with the
+tiles in two rows either side of the spine and the SRAMs in the east column;
+both levels placed within the setup bar before the clock tree; CI as
+described below.
 
-Open, each listed in `signoff/pending` with its figure:
+Open, each listed in `signoff/pending`:
 
 * Clock trees, routing, GDS, hand-off views and the full sign-off run of both
-  levels.
-* Mutants at the top: 25 of 30 caught, one short of the bar.
+  levels. The tile's clock tree and routing scripts exist in the working
+  flow but are not part of this landing.
 * Cell counts above the estimates. The tile is 36,228 cells at the smallest
   accepted table depth, because the multipliers, the 1,008-bit delay line that
   aligns sine and cosine with the residual, and the synchronous reset of every
-  flop dominate the tile, not the table.
+  flop dominate the tile, not the table. The top's own logic is 33,147 cells,
+  mostly the two trackers' carry-save error products, the FFT and the spine
+  registers.
+* Top utilization is 50.9% against the 52% start, because the die is set by
+  the tile columns and the 28 um spine.
+* The CI floorplan check covers utilization, pin sides, orientation,
+  channels, keep-outs and routing layers. It does not trace scan chains,
+  because CI stops the tile at global placement; `make tile-scan-check`
+  traces them on the placed tile.
 
 ## Building and testing
 
@@ -64,14 +80,15 @@ The test command, which CI runs, is
 
 It runs the model's self-test, `signoff run --only lock,design,bench` on both
 levels with mutants at the top, the tile flow through global placement, the
-top's synthesis and placement, `signoff run --early` on both levels, and the
-floorplan and scan check. Other targets:
+top's synthesis, `signoff run --early` on the placed tile and on the top's
+netlist, and the floorplan check of both levels at global placement. It takes
+about 20 minutes on 15 cores. Other targets:
 
 | target | result |
 |---|---|
 | `make tile` | tile from RTL to detailed placement in `build/hsc_tile/` |
 | `make top` | top from RTL to detailed placement in `build/hsc_top/` |
-| `tests/bench/run.sh` | the ten testbench runs |
+| `tests/bench/run.sh` | the twelve testbench runs |
 | `tests/model/run.sh` | the model's self-test |
 
 `build/` is where every result goes. Point it at a cache folder by hand if you
