@@ -515,9 +515,42 @@ Floorplan
 The floorplan follows the data flow. Samples enter at the west end of the spine
 and leave at the east end. Phases and residuals are broadcast from the spine
 centre, between tile columns 1 and 2, out to each half. Spur sums flow back to
-the centre. The FFT and its SRAMs sit in the east column.
+the centre. The FFT and its SRAMs sit in the east column. The input capture
+registers are placed beside the ``adc_*`` pins and the output registers beside
+the ``dout_*`` pins.
 
-The outlines are derived from the first synthesis in the runs record. Until
-then the plan holds: a tile of about 70 x 86 um at 58% utilization, a top of
-about 344 x 194 um at 52%, a 22 um spine, channels of 6 um between tiles and a
-46 um east column of two SRAM columns.
+The outlines come from the measured cell areas of synthesis at ``QW_DEPTH``
+128, with flops counted at their scan size.
+
+====================  ==============================================
+item                  derivation
+====================  ==============================================
+tile cell area        4,325 um2
+tile core             4,325 / 0.58 = 7,457 um2, at least 84.2 um high
+                      for two SRAMs beside each row, so 87.7 x 84.2 um
+tile outline          89.9 x 86.4 um with the core margin
+top cell area         4,500 um2 own, 8 x 4,325 um2 in the tiles
+SRAM area             5 x 702.2 + 351.1 = 3,862 um2
+top core              (4,500 + 34,600 + 3,862) / 0.52 = 82,600 um2
+                      wanted; 420.6 x 200.9 um placed
+rows and spine        two tile rows of 86.4 um and a 28.1 um spine
+columns               four tile columns with 5.2 um channels and a
+                      47 um east column of two SRAM columns
+====================  ==============================================
+
+The die is 424.0 x 203.0 um (2.09 to 1). Its height is set by the tile rows
+and the spine, and its width by the tile columns and the SRAMs, so utilization
+comes to 50.9% rather than 52%. The spine is 28.1 um rather than the 22 um
+minimum, because the first placements crowded its cut of 460 to 620 bits.
+
+Power and IR drop
+-----------------
+
+The tile's grid is M1 and M2 rails with M5 and M6 straps, and its supply pins
+are on M6. The top adds M7 straps that reach the tiles' M6 pins, and an M8 and
+M9 mesh. Static drop is at most 3% per rail in total, shared as 1.0% inside
+the tile and 2.0% at the top, because the two drops add. The top's analysis
+feeds each rail at points on the M9 straps every 50 um in each direction, which
+model the chip's bump array, and draws each tile's power from the tile's own
+sign-off run under the sustained workload at its M6 supply pins, with 3 mW for
+each SRAM.

@@ -58,6 +58,18 @@ overflow and DRC are not measured before routing.
      - 36,228
      - 4,133
      - 58.5%
+   * - tile-03
+     - RTL 45e1cc7, flow fe05316
+     - tile, ``QW_DEPTH`` 128
+     - routed, GDS and views
+     - +5.4
+     - 0
+     - +6.1 (FF)
+     - 0
+     - 0
+     - 39,282
+     - 4,648
+     - 62.9% after repair
    * - top-00
      - 7d7dded
      - top, tiles as macros
@@ -159,8 +171,37 @@ That is within the 44 ps allowed before the clock tree, with 3.0% SLVT. The
 subtractor takes the 19-bit spur total and the input sample from opposite
 ends of the spine, so it is the first place to look once the tree is built.
 
+tile-03: first routed tile
+--------------------------
+
+The tile of tile-02 was taken through its clock tree, routing, GDS and views.
+The tree is LVT BUFx12 and BUFx8 with clock wires estimated on M5. Registers
+behind the clock gates (LMS products and steps, coefficient, spur) get the
+clock about 50 ps earlier than those on the main tree, and the builder did not
+balance them, so the worst path, from ``res_data_q[15]`` on the main tree into
+``lms.product_re_q[20]`` behind a gate, read -55.7 ps right after the tree.
+Repair after the tree, with the SDC read again, bought it back with 382
+buffers and 1,733 threshold swaps::
+
+   slow   setup_wns 5.4  setup_tns 0.0  hold_wns 19.8
+   fast   setup_wns 185.5  setup_tns 0.0  hold_wns 6.1
+   slow   registers 2366  latency_min 168.5  latency_mean 191.3  latency_max 206.9  skew 38.4
+
+Global route had no overflow (26.7% usage), and detailed routing on M1 to M6
+ended with no violation. The bit-slice check passes on the routed database
+(1,252 registers, none off its site) and the four scan chains trace. SLVT is
+21.3%. Two route attempts failed first, on the fill cells (the placer needs
+the SLVT fill cells too, DPL-0050) and on ``detailed_route
+-top_routing_layer``, which this OpenROAD rejects (DRT-0510).
+
+This layout is of the RTL before commit 26c7984, which aligned the LMS fields
+and held the reset. It is not the landing's layout, and ``signoff run`` has
+not been run on it. Hold at FF is 6.1 ps, less than the 10 ps aimed for, and
+flat timing at the top can lose 4 to 6 ps of it, so the next run needs a
+larger hold margin or balanced gated branches.
+
 Not checked yet
 ---------------
 
-No run has reached a clock tree or routing, so hold, overflow, DRC, IR drop
-and the sign-off checks after placement are not measured.
+IR drop and the sign-off checks after placement are not measured at either
+level, and the top has no clock tree or routing yet.

@@ -1,0 +1,121 @@
+# Tile final database, layout and reports
+source [file dirname [file normalize [info script]]]/../common/openroad.tcl
+
+set scripts_dir [file normalize [file dirname [info script]]/../../scripts]
+set report_dir $::env(HSC_REPORTS)
+set out_dir [file dirname [file normalize $::env(HSC_OUT)]]
+
+read_stage $::env(HSC_IN)
+set_design_rules M6
+set block [ord::get_db_block]
+
+# Join the cells added since the grid to the supplies
+add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
+global_connect
+
+# Write the database and the DEF
+# Both are written ahead of extraction, which drops the router's patches.
+write_stage $::env(HSC_OUT)
+set def [file join $out_dir final.def]
+write_def $def
+
+# Stream the layout with the platform's layer map and cell layouts
+# The LEF paths in the technology file are made absolute, since KLayout
+# counts relative ones from the DEF's folder and drops the vias without them.
+set handle [open $platform_dir/KLayout/asap7.lyt]
+set technology [read $handle]
+close $handle
+set lef_files [join [lmap lef [concat [list $tech_lef] $cell_lefs] {string cat <lef-files> $lef </lef-files>}] ""]
+regsub {<lef-files>.*?</lef-files>} $technology $lef_files technology
+set lyt [file join $out_dir klayout.lyt]
+set handle [open $lyt w]
+puts -nonewline $handle $technology
+close $handle
+set cell_gds [list $platform_dir/gds/asap7sc7p5t_28_L_220121a.gds $platform_dir/gds/asap7sc7p5t_28_SL_220121a.gds]
+set partial [file rootname $::env(HSC_GDS)].partial.gds
+exec klayout -zz -rd design_name=[$block getName] -rd in_def=$def -rd in_files=[join $cell_gds " "] \
+  -rd seal_file= -rd out_file=$partial -rd tech_file=$lyt -rd layer_map= \
+  -r $::env(FLOW_HOME)/util/def2stream.py >@ stdout 2>@ stderr
+file rename -force $partial $::env(HSC_GDS)
+
+# Extract parasitics and read them at each corner
+# One set of rules serves both corners. Reading the SPEF once would leave
+# the fast corner with the slow one's annotation.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+set spef [file join $out_dir final.spef]
+write_spef $spef
+foreach corner $flow_corners {
+  read_spef -corner $corner $spef
+}
+set ::clock_tree_built 1
+read_constraints
+
+# Report timing and the tree at both corners
+set timing [file join $report_dir timing_final.txt]
+set handle [open $timing w]
+foreach corner $flow_corners {
+  puts $handle [format "%-6s setup_wns %.1f  setup_tns %.1f  hold_wns %.1f" $corner \
+    [worst_slack -max -scene $corner] [total_negative_slack -max -scene $corner] [worst_slack -min -scene $corner]]
+}
+close $handle
+report_clock_skew -setup -digits 1 >> $timing
+report_clock_skew -hold -digits 1 >> $timing
+report_clock_latency -digits 1 >> $timing
+report_checks -path_delay max -scenes slow -group_path_count 10 -format end -digits 1 >> $timing
+report_checks -path_delay max -scenes slow -fields {fanout capacitance slew} -digits 1 >> $timing
+report_checks -path_delay min -scenes fast -group_path_count 10 -format end -digits 1 >> $timing
+report_checks -path_delay min -scenes fast -fields {fanout capacitance slew} -digits 1 >> $timing
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $timing
+puts [exec head -n 30 $timing]
+
+# Summarize the tree's latency at each register
+set latencies [dict get [::clock_arrival::latencies] clk]
+set spread {}
+dict for {pin corners} $latencies {
+  dict for {corner seconds} $corners {
+    dict lappend spread $corner [expr {$seconds * 1e12}]
+  }
+}
+set handle [open [file join $report_dir clock_final.txt] w]
+dict for {corner values} $spread {
+  set values [lsort -real $values]
+  set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+  puts $handle [format "%-6s registers %d  latency_min %.1f  latency_mean %.1f  latency_max %.1f  skew %.1f" \
+    $corner [llength $values] [lindex $values 0] $mean [lindex $values end] [expr {[lindex $values end] - [lindex $values 0]}]]
+}
+close $handle
+puts [exec cat [file join $report_dir clock_final.txt]]
+
+# Count SLVT cells among the standard cells
+set cells 0
+set fast 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master getType] ne "CORE"} {
+    continue
+  }
+  incr cells
+  if {[string match *_ASAP7_75t_SL [$master getName]]} {
+    incr fast
+  }
+}
+set handle [open [file join $report_dir flavours_final.txt] w]
+puts $handle [format "cells       %d\nslvt_cells  %d\nslvt_pct    %.1f" $cells $fast [expr {100.0 * $fast / $cells}]]
+close $handle
+puts [exec cat [file join $report_dir flavours_final.txt]]
+
+# Report the area
+set ::env(HSC_UTILIZATION_REPORT) [file join $report_dir utilization_final.txt]
+source $scripts_dir/utilization.tcl
+
+# Save a picture of the routed tile
+# The supply wires are dropped from the session, after the database is
+# written, so that the signal routing shows between the M6 pins.
+foreach name {VDD VSS} {
+  foreach wire [[$block findNet $name] getSWires] {
+    odb::dbSWire_destroy $wire
+  }
+}
+save_image -resolution 0.05 [file join $report_dir tile_route.png]
