@@ -57,8 +57,11 @@ described below.
 Open, each listed in `signoff/pending`:
 
 * Clock trees, routing, GDS, hand-off views and the full sign-off run of both
-  levels. The tile's clock tree and routing scripts exist in the working
-  flow but are not part of this landing.
+  levels. The tile's back end (`make tile-cts tile-route tile-final
+  tile-views`) has routed one tile with no violation at +5.4 ps setup and
+  +6.1 ps hold (run tile-03, `runs/tile_route.png`), but on the RTL before
+  commit 26c7984, and sign-off has not been run on it. The top has no clock
+  tree or routing yet.
 * Cell counts above the estimates. The tile is 36,228 cells at the smallest
   accepted table depth, because the multipliers, the 1,008-bit delay line that
   aligns sine and cosine with the residual, and the synchronous reset of every
