@@ -167,7 +167,15 @@ subtract register at the spine centre::
 
    u_subtract.y_data[32]/D   780.9  822.1  -41.2 (VIOLATED)
 
-That is within the 44 ps allowed before the clock tree, with 3.0% SLVT. The
+A trial global route of the placed top, before any clock tree, still
+overflows in the spine beside tile column 2: 4,664 overflows at the 28.1 um
+spine, mostly on M2 and M4, against 48,016 at 22 um. A 33 um spine in a trial
+through global placement routed without overflow but brought utilization to
+48.3%, outside the 52% start by more than two points. The spine's width
+therefore trades routability against the utilization target, and the next
+run must settle it at global route before detailed routing.
+
+The setup figure is within the 44 ps allowed before the clock tree, with 3.0% SLVT. The
 subtractor takes the 19-bit spur total and the input sample from opposite
 ends of the spine, so it is the first place to look once the tree is built.
 

@@ -69,7 +69,10 @@ Open, each listed in `signoff/pending`:
   mostly the two trackers' carry-save error products, the FFT and the spine
   registers.
 * Top utilization is 50.9% against the 52% start, because the die is set by
-  the tile columns and the 28 um spine.
+  the tile columns and the 28 um spine. A trial global route of the placed
+  top still overflows in the spine beside tile column 2 (4,664 at 28 um,
+  48,016 at 22 um); a 33 um spine routed clean but fell to 48.3%. See
+  `runs/README.rst`, run top-02.
 * The CI floorplan check covers utilization, pin sides, orientation,
   channels, keep-outs and routing layers. It does not trace scan chains,
   because CI stops the tile at global placement; `make tile-scan-check`
