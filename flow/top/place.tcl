@@ -18,6 +18,9 @@ repair_design
 # Repair setup at the slow corner, swapping to SLVT where that serves
 repair_timing -setup -repair_tns 100
 
+# Repair the slew that setup repair left on long wires
+repair_design
+
 # Legalize
 detailed_placement
 optimize_mirroring
