@@ -482,6 +482,15 @@ domain's synchronous reset, and in the tile ``cfg_clear``, so that gated flops
 are reset. A tile that is disabled clears its spur register before its gate
 closes.
 
+The top's gates take a registered copy of the reset, which is high from the
+second reset edge to the last (``k + 3`` to ``j + 3``). A gate's clock arrives
+early by the delay of the branch behind it, and the reset, which reaches every
+register of the top in one cycle, missed the tracker gates' enables by up to
+180 ps after the clock tree. The gated registers of the top are therefore
+reset from edge ``k + 2`` or ``k + 3``, which no output shows, since the
+domain's outputs are held in reset over the whole window. The window covers at
+least two edges and passes no edge after the last reset edge.
+
 Every flop is a scan flop. Each tile has four chains. The top threads the tile
 chains in its RTL, tile ``j``'s four chains into top chain ``j``, and adds its
 own ``clk`` flops to chains 0 to 7 so that these are balanced within 10%.

@@ -2,6 +2,7 @@
 module hsc_fft (
   input  logic        clk,
   input  logic        rst,
+  input  logic        rst_gate,
   input  logic        scan_en,
 
   input  logic        start,
@@ -37,7 +38,7 @@ module hsc_fft (
 
   hsc_clock_gate u_gate (
     .clk         (clk),
-    .enable      (rst | start | busy),
+    .enable      (rst_gate | start | busy),
     .test_enable (scan_en),
     .gated_clk   (gated_clk)
   );

@@ -3,6 +3,7 @@
 module hsc_snapshot (
   input  logic         clk,
   input  logic         rst,
+  input  logic         rst_gate,
   input  logic         scan_en,
   // Only bits 24:0 reach the entry and the timer
   // verilator lint_off UNUSEDSIGNAL
@@ -52,7 +53,7 @@ module hsc_snapshot (
   assign next_tile = writing ? entry[38:36] + 3'd1 : 3'd0;
 
   // Gate the writer registers
-  assign writer_gate_enable = rst | trigger | writing;
+  assign writer_gate_enable = rst_gate | trigger | writing;
 
   hsc_clock_gate u_writer_gate (
     .clk         (clk),

@@ -35,6 +35,7 @@ module hsc_top (
   logic        rst;
   logic        rst_sync;
   logic [1:0]  rst_hold;
+  logic        rst_gate;
   logic [31:0] count;
   logic        count_tick;
 
@@ -150,6 +151,15 @@ module hsc_top (
   end
 
   assign rst = rst_sync | rst_hold[0] | rst_hold[1];
+
+  // Register the reset for the clock-gate enables
+  // A gate's clock comes early by its branch's delay, and the reset spans the
+  // spine, so the enables take a registered copy. It covers the reset window
+  // from its second edge to its last, which leaves at least two edges to reset
+  // the gated registers and passes no edge after the window.
+  always_ff @(posedge clk) begin
+    rst_gate <= rst_sync | rst_hold[0];
+  end
 
   // Control port, crossing and configuration registers
   hsc_ctrl u_ctrl (
@@ -277,6 +287,7 @@ module hsc_top (
   hsc_tracker u_tracker_a (
     .clk         (clk),
     .rst         (rst),
+    .rst_gate    (rst_gate),
     .scan_en     (scan_en),
     .count_tick  (count_tick),
     .enable      (trk_enable[0]),
@@ -294,6 +305,7 @@ module hsc_top (
   hsc_tracker u_tracker_b (
     .clk         (clk),
     .rst         (rst),
+    .rst_gate    (rst_gate),
     .scan_en     (scan_en),
     .count_tick  (count_tick),
     .enable      (trk_enable[1]),
@@ -384,6 +396,7 @@ module hsc_top (
   hsc_fft u_fft (
     .clk           (clk),
     .rst           (rst),
+    .rst_gate      (rst_gate),
     .scan_en       (scan_en),
     .start         (fft_start),
     .target        (fft_target),
@@ -414,6 +427,7 @@ module hsc_top (
   hsc_snapshot u_snapshot (
     .clk             (clk),
     .rst             (rst),
+    .rst_gate        (rst_gate),
     .scan_en         (scan_en),
     .count           (count),
     .timer_en        (snap_timer_en),

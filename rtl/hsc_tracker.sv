@@ -3,6 +3,7 @@
 module hsc_tracker (
   input  logic        clk,
   input  logic        rst,
+  input  logic        rst_gate,
   input  logic        scan_en,
   input  logic        count_tick,
   input  logic        enable,
@@ -93,7 +94,7 @@ module hsc_tracker (
   end
 
   // Gate the sample registers
-  assign sample_gate_enable = rst | sample;
+  assign sample_gate_enable = rst_gate | sample;
 
   hsc_clock_gate u_sample_gate (
     .clk         (clk),
@@ -165,7 +166,7 @@ module hsc_tracker (
   end
 
   // Gate the loop filter pipeline
-  assign filter_gate_enable = rst | partial_valid | error_valid | step_valid;
+  assign filter_gate_enable = rst_gate | partial_valid | error_valid | step_valid;
 
   hsc_clock_gate u_filter_gate (
     .clk         (clk),
