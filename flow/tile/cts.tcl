@@ -3,6 +3,7 @@ source [file dirname [file normalize [info script]]]/../common/openroad.tcl
 
 set scripts_dir [file normalize [file dirname [info script]]/../../scripts]
 set report_dir $::env(HSC_REPORTS)
+source $scripts_dir/clock_gates.tcl
 
 read_stage $::env(HSC_IN)
 read_constraints
@@ -30,11 +31,23 @@ read_constraints
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
+# Move each clock gate to the tree level that lines up its registers
+# The builder left the gated LMS, coefficient and spur registers about
+# 125 ps ahead of the main tree, and the routed tile missed setup by 25 ps
+# from the lane select into the LMS products (run tile-04).
+set root [[$block findBTerm clk] getNet]
+align_clock_gates $block $root $clock_buffers
+detailed_placement
+estimate_parasitics -placement
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+
 # Repair setup at the slow corner and hold at both
-# Hold gets 10 ps of margin, because the tile's hold reads 4 to 6 ps worse
-# when the top is timed flat.
+# Hold gets 16 ps of margin, because the tile's hold reads 4 to 6 ps worse
+# when the top is timed flat and detailed routing took 4 ps of a 10 ps
+# margin in run tile-03.
 repair_timing -setup -setup_margin 5 -repair_tns 100
-repair_timing -hold -hold_margin 10 -repair_tns 100
+repair_timing -hold -hold_margin 16 -repair_tns 100
 detailed_placement
 optimize_mirroring
 check_placement -verbose
@@ -42,7 +55,7 @@ estimate_parasitics -placement
 
 # Mend what legalization undid
 repair_timing -setup -repair_tns 100
-repair_timing -hold -hold_margin 10 -repair_tns 100
+repair_timing -hold -hold_margin 16 -repair_tns 100
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

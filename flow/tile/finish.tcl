@@ -14,11 +14,12 @@ add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
 global_connect
 
-# Write the database and the DEF
-# Both are written ahead of extraction, which drops the router's patches.
+# Write the database, the DEF and the netlist
+# They are written ahead of extraction, which drops the router's patches.
 write_stage $::env(HSC_OUT)
 set def [file join $out_dir final.def]
 write_def $def
+write_verilog [file join $out_dir final.v]
 
 # Stream the layout with the platform's layer map and cell layouts
 # The LEF paths in the technology file are made absolute, since KLayout

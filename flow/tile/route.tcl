@@ -24,7 +24,7 @@ report_worst_slack -min -digits 1
 # after the tree. The moved cells' nets are routed again.
 repair_design
 repair_timing -setup -repair_tns 100
-repair_timing -hold -hold_margin 10 -repair_tns 100
+repair_timing -hold -hold_margin 16 -repair_tns 100
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file [file join $report_dir congestion_route_repair.rpt]
