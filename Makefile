@@ -132,6 +132,12 @@ TILE_SCAN_CHECK = HSC_IN=$(TILE_DIR)/3_place.odb \
 tile-bitslice-check: $(TILE_DIR)/3_place.odb
 	@$(TILE_BITSLICE_CHECK)
 
+.PHONY: tile-bitslice-final
+tile-bitslice-final: $(TILE_DIR)/final.odb
+	@HSC_IN=$< $(RUN_STAGE) bitslice-check-final $(TILE_LOGS)/11_bitslice_check_final.log \
+	  $(OPENROAD) -no_init -exit scripts/bitslice_check.tcl \
+	  && grep -E "^(Bit-slice|BITSLICE)" $(TILE_LOGS)/11_bitslice_check_final.log
+
 tile-scan-check: $(TILE_DIR)/3_place.odb
 	@$(TILE_SCAN_CHECK)
 
@@ -166,7 +172,8 @@ tile-views: $(TILE_DIR)/$(TILE).lef $(TILE_DIR)/$(TILE)_ss.lib $(TILE_DIR)/$(TIL
 
 # Clock tree, repair at both corners
 $(TILE_STAMPS)/cts: FORCE $(TILE_DIR)/3_place.odb
-	@$(STAMP) $@ $(TILE_DIR)/3_place.odb flow/tile/cts.tcl $(COMMON_TCL) $(TILE_SDC) scripts/utilization.tcl -- \
+	@$(STAMP) $@ $(TILE_DIR)/3_place.odb flow/tile/cts.tcl $(COMMON_TCL) $(TILE_SDC) scripts/utilization.tcl \
+	  scripts/clock_gates.tcl -- \
 	  "threads=$(THREADS)" "openroad=$(OPENROAD_VERSION)"
 
 $(TILE_DIR)/4_cts.odb: $(TILE_STAMPS)/cts
@@ -199,7 +206,7 @@ $(TILE_DIR)/final.odb: $(TILE_STAMPS)/final
 	  $(OPENROAD) -no_init -exit scripts/scan_check.tcl \
 	  && grep -E "^(Scan check|SCAN)" $(TILE_LOGS)/12_scan_check_final.log
 
-$(TILE_DIR)/final.gds $(TILE_SPEF): $(TILE_DIR)/final.odb ;
+$(TILE_DIR)/final.gds $(TILE_DIR)/final.v $(TILE_SPEF): $(TILE_DIR)/final.odb ;
 
 # Abstract and timing views, one corner a session
 $(TILE_STAMPS)/views: FORCE $(TILE_DIR)/final.odb
@@ -228,3 +235,30 @@ $(TILE_DIR)/$(TILE)_ff.lib: $(TILE_STAMPS)/views
 .PHONY: ci
 ci:
 	@THREADS=$(THREADS) scripts/ci.sh
+
+# Own checks by simulation
+# The scan simulation traces and shifts every chain of the routed databases.
+# The reset simulation runs the RTL in four states, the netlist variant the
+# synthesized netlists of both levels.
+.PHONY: scan-sim scan-sim-selftest reset-x reset-x-netlist reset-x-selftest
+scan-sim: $(TILE_DIR)/final.odb $(TOP_DIR)/final.odb
+	@scripts/scan_shift_sim.sh $^
+
+scan-sim-selftest: $(TILE_DIR)/final.odb $(TOP_DIR)/final.odb
+	@scripts/scan_shift_sim.sh --selftest $^
+
+reset-x:
+	@tests/reset_x/run.sh
+
+reset-x-netlist: $(TOP_DIR)/synth.v $(TILE_DIR)/synth.v
+	@tests/reset_x/run.sh --netlist $^
+
+reset-x-selftest:
+	@tests/reset_x/run.sh --selftest
+
+# Both levels to GDS and views, then sign-off and the own checks
+.PHONY: signoff
+signoff:
+	@$(MAKE) THREADS=$(THREADS) tile tile-cts tile-route tile-final tile-views
+	@$(MAKE) THREADS=$(THREADS) top top-cts top-route top-final top-views
+	@THREADS=$(THREADS) scripts/signoff_all.sh

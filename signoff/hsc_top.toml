@@ -1,4 +1,4 @@
-include = "signoff/hsc_top.limits.toml"
+include = ["signoff/hsc_top.limits.toml", "signoff/hsc_top_power.toml"]
 design = "design.json"
 patience = 6
 

@@ -287,8 +287,8 @@ proc ports_near {iterm forward depth} {
   return $found
 }
 proc place_in_row {block inst y from step} {
-  global taken_boxes
-  set width [[$inst getMaster] getWidth]
+  global taken_boxes reserved_width
+  set width [expr {max([[$inst getMaster] getWidth], $reserved_width)}]
   foreach row [$block getRows] {
     set box [$row getBBox]
     if {$y < [$box yMin] || $y >= [$box yMax] || $from < [$box xMin] || $from >= [$box xMax]} {
@@ -340,6 +340,18 @@ proc anchor_registers {block pattern forward from step} {
   puts "Anchored $count registers matching $pattern"
 }
 set site_dbu [expr {round($site_width * $dbu)}]
+
+# Reserve the widest scan flop's width for each anchored register
+# Repair may upsize a fixed register in place, and it must not then overlap
+# its neighbour.
+set reserved_width 0
+foreach lib [$db getLibs] {
+  foreach master [$lib getMasters] {
+    if {[string match SDFH* [$master getName]]} {
+      set reserved_width [expr {max($reserved_width, [$master getWidth])}]
+    }
+  }
+}
 set taken_boxes {}
 foreach inst [$block getInsts] {
   if {[$inst isPlaced] && ![[$inst getMaster] isBlock]} {
@@ -349,6 +361,48 @@ foreach inst [$block getInsts] {
 }
 anchor_registers $block u_input_stage.* 0 [expr {round($margin_x * $dbu) + 4 * $site_dbu}] $site_dbu
 anchor_registers $block u_output_stage.dout* 1 [expr {round($core_x1 * $dbu) - 4 * $site_dbu}] -$site_dbu
+
+# Hold the subtract and reset registers at the spine centre
+# The subtractor takes the spur total at the centre and the sample from the
+# west edge. Left free, its registers drifted east toward the transport
+# stage, and the total and the result each crossed about 100 um in the same
+# cycle (-41 ps after placement, run top-02). The clk domain's reset reaches
+# every register of the top in one cycle, clock-gate enables included, whose
+# clock comes early by the gated branch's delay. From the west edge it
+# crossed the whole spine and missed a tracker's gate by 278 ps after the
+# tree, so the synchronizer and the hold registers sit at the centre too.
+# The registers fill the middle rows of the spine outward from the channel
+# between tile columns 1 and 2.
+set centre_x [expr {round(($tile_x0 + 2 * $tile_width + 1.5 * $tile_channel) * $dbu)}]
+set spine_rows {}
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box yMin] >= round($band_y0 * $dbu) && [$box yMax] <= round($band_y1 * $dbu)
+      && [$box xMin] < $centre_x && [$box xMax] > $centre_x} {
+    lappend spine_rows [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+}
+set spine_rows [lsort -integer -unique $spine_rows]
+set middle [expr {[llength $spine_rows] / 2}]
+set centre_registers {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[string match u_subtract.y_* $name] || [string match u_reset_sync.* $name] || [string match rst_* $name]} {
+    lappend centre_registers [list [$inst getName] $inst]
+  }
+}
+set anchored 0
+set index 0
+foreach entry [lsort -dictionary -index 0 $centre_registers] {
+  set offset [expr {($index / 2) % 24}]
+  set row [lindex $spine_rows [expr {$middle - 12 + $offset}]]
+  set step [expr {$index % 2 ? -$site_dbu : $site_dbu}]
+  if {[place_in_row $block [lindex $entry 1] $row $centre_x $step]} {
+    incr anchored
+  }
+  incr index
+}
+puts "Anchored $anchored registers at the spine centre"
 
 # Give every constant load its own tie cell
 # A tie that drives a tile pin lands on the tile, so it is left unplaced for

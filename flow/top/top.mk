@@ -110,3 +110,68 @@ floorplan-check: $(TILE_DIR)/3_1_gpl.odb $(TOP_DIR)/3_1_gpl.odb
 
 clean-top:
 	rm -rf $(TOP_DIR)
+
+# ---- Top clock tree, routing, final layout and views ----
+TILE_GDS ?= $(TILE_DIR)/final.gds
+TOP_VIEWS_SDC := constraints/hsc_top_views.sdc
+TOP_SPEF := $(TOP_DIR)/final.spef
+
+.PHONY: top-cts top-route top-final top-views
+top-cts: $(TOP_DIR)/4_cts.odb
+top-route: $(TOP_DIR)/5_route.odb
+top-final: $(TOP_DIR)/final.odb $(TOP_DIR)/final.gds
+top-views: $(TOP_DIR)/$(TOP).lef $(TOP_DIR)/$(TOP)_ss.lib $(TOP_DIR)/$(TOP)_ff.lib
+
+# Clock tree, repair at both corners
+$(TOP_STAMPS)/cts: FORCE $(TOP_DIR)/3_place.odb
+	@$(STAMP) $@ $(TOP_DIR)/3_place.odb $(TILE_VIEWS) flow/top/cts.tcl scripts/clock_gates.tcl $(TOP_TCL) $(TOP_SDC) -- \
+	  "threads=$(THREADS)" "openroad=$(OPENROAD_VERSION)"
+
+$(TOP_DIR)/4_cts.odb: $(TOP_STAMPS)/cts
+	@$(TOP_ENV) HSC_IN=$(TOP_DIR)/3_place.odb HSC_OUT=$@ \
+	  $(RUN_STAGE) cts $(TOP_LOGS)/6_cts.log $(OPENROAD) -no_init -exit flow/top/cts.tcl
+
+# Global and detailed routing, fill
+$(TOP_STAMPS)/route: FORCE $(TOP_DIR)/4_cts.odb
+	@$(STAMP) $@ $(TOP_DIR)/4_cts.odb $(TILE_VIEWS) flow/top/route.tcl $(TOP_TCL) $(TOP_SDC) -- \
+	  "threads=$(THREADS)" "openroad=$(OPENROAD_VERSION)"
+
+$(TOP_DIR)/5_route.odb: $(TOP_STAMPS)/route
+	@$(TOP_ENV) HSC_IN=$(TOP_DIR)/4_cts.odb HSC_OUT=$@ \
+	  $(RUN_STAGE) route $(TOP_LOGS)/7_route.log $(OPENROAD) -no_init -exit flow/top/route.tcl
+	@grep -E "GRT-0096|^Total|DRT-0199|router_violations" $(TOP_LOGS)/7_route.log | tail -n 8
+
+# Final database, GDS with the tiles, netlist and parasitics
+$(TOP_STAMPS)/final: FORCE $(TOP_DIR)/5_route.odb
+	@$(STAMP) $@ $(TOP_DIR)/5_route.odb $(TILE_VIEWS) $(TILE_GDS) flow/top/finish.tcl $(TOP_TCL) $(TOP_SDC) -- \
+	  "threads=$(THREADS)" "openroad=$(OPENROAD_VERSION)" "klayout=$(shell klayout -v)"
+
+$(TOP_DIR)/final.odb: $(TOP_STAMPS)/final
+	@$(TOP_ENV) HSC_TILE_GDS=$(TILE_GDS) HSC_IN=$(TOP_DIR)/5_route.odb HSC_OUT=$@ HSC_GDS=$(TOP_DIR)/final.gds \
+	  $(RUN_STAGE) final $(TOP_LOGS)/8_final.log $(OPENROAD) -no_init -exit flow/top/finish.tcl
+
+$(TOP_DIR)/final.gds $(TOP_DIR)/final.v $(TOP_SPEF): $(TOP_DIR)/final.odb ;
+
+# Abstract and timing views, one corner a session
+$(TOP_STAMPS)/views: FORCE $(TOP_DIR)/final.odb
+	@$(STAMP) $@ $(TOP_DIR)/final.odb $(TOP_SPEF) $(TILE_VIEWS) flow/top/views.tcl $(TOP_TCL) $(TOP_VIEWS_SDC) -- \
+	  "threads=$(THREADS)" "openroad=$(OPENROAD_VERSION)"
+
+TOP_VIEWS_ENV = $(TOP_ENV) HSC_IN=$(TOP_DIR)/final.odb HSC_SPEF=$(TOP_SPEF) HSC_VIEWS_SDC=$(TOP_VIEWS_SDC)
+
+$(TOP_DIR)/$(TOP).lef: $(TOP_STAMPS)/views
+	@$(TOP_VIEWS_ENV) HSC_CORNER=slow HSC_LEF=$@ \
+	  $(RUN_STAGE) abstract $(TOP_LOGS)/9_abstract.log $(OPENROAD) -no_init -exit flow/top/views.tcl
+
+$(TOP_DIR)/$(TOP)_ss.lib: $(TOP_STAMPS)/views
+	@$(TOP_VIEWS_ENV) HSC_CORNER=slow HSC_LIB=$@ \
+	  $(RUN_STAGE) views-ss $(TOP_LOGS)/10_views_ss.log $(OPENROAD) -no_init -exit flow/top/views.tcl
+
+$(TOP_DIR)/$(TOP)_ff.lib: $(TOP_STAMPS)/views
+	@$(TOP_VIEWS_ENV) HSC_CORNER=fast HSC_LIB=$@ \
+	  $(RUN_STAGE) views-ff $(TOP_LOGS)/11_views_ff.log $(OPENROAD) -no_init -exit flow/top/views.tcl
+
+# Supply feed points for the top's sign-off, from its power grid
+.PHONY: bump-sources
+bump-sources: $(TOP_DIR)/2_pdn.odb
+	@HSC_IN=$< HSC_OUT=signoff/hsc_top_power.toml $(OPENROAD) -no_init -exit scripts/bump_sources.tcl

@@ -1,0 +1,197 @@
+# Top clock tree and repair
+source [file dirname [file normalize [info script]]]/../common/openroad.tcl
+source [file dirname [file normalize [info script]]]/settings.tcl
+
+set scripts_dir [file normalize [file dirname [info script]]/../../scripts]
+set report_dir $::env(HSC_REPORTS)
+source $scripts_dir/clock_gates.tcl
+
+read_libraries
+read_macro_libraries
+read_db $::env(HSC_IN)
+read_constraints
+set_design_rules $top_signal_layer
+set block [ord::get_db_block]
+
+# Estimate clock wires on M5
+set_wire_rc -clock -layer M5
+
+# Take the SRAMs off the clock before the tree is built
+# The builder puts macros on a tree of their own and clocked an SRAM 150 ps
+# ahead of the FFT flops that feed it. The SRAMs are hung on the register
+# tree once it stands.
+set sram_clocks {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isBlock] || [$master getName] eq $tile_master} {
+    continue
+  }
+  set pin [$inst findITerm clk]
+  lappend sram_clocks [list $pin [$pin getNet]]
+  $pin disconnect
+}
+puts "Clock tree: [llength $sram_clocks] SRAM clock pins held aside"
+
+# Build the tree from LVT buffers
+# The tiles stay on the tree as macro sinks. Their views carry the internal
+# insertion delay (max_clock_tree_path), so the builder clocks each tile pin
+# early by that much and the tile's flops line up with the top's.
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+repair_clock_inverters
+clock_tree_synthesis -buf_list $clock_buffers -root_buf BUFx12_ASAP7_75t_L \
+  -sink_clustering_enable -repair_clock_nets
+
+# Hang each SRAM on the nearest leaf net that clocks flops of its own root
+proc leaf_nets {block root} {
+  set leaves {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || $net eq $root} {
+      continue
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      continue
+    }
+    set flops 0
+    set others 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      if {[[$iterm getInst] isBlock] || ![[[$iterm getInst] getMaster] isSequential]} {
+        incr others
+      } else {
+        incr flops
+      }
+    }
+    if {$flops > 0 && $others == 0} {
+      lappend leaves [list $net [$driver getInst]]
+    }
+  }
+  return $leaves
+}
+set root [[$block findBTerm clk] getNet]
+set leaves {}
+foreach entry [leaf_nets $block $root] {
+  lassign $entry net driver
+  if {[[$driver getMaster] getName] in $clock_buffers && [on_free_clock $net $root]} {
+    lappend leaves $entry
+  }
+}
+foreach entry $sram_clocks {
+  lassign $entry pin original
+  set box [[$pin getInst] getBBox]
+  set best ""
+  set best_distance 1e30
+  foreach leaf $leaves {
+    lassign $leaf net driver
+    lassign [$driver getLocation] x y
+    set distance [expr {abs($x - [$box xMin]) + abs($y - ([$box yMin] + [$box yMax]) / 2)}]
+    if {$distance < $best_distance} {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} {
+    error "no leaf clock net for [[$pin getInst] getName]"
+  }
+  $pin connect $best
+  puts [format "Clock tree: %s on %s, %.1f um from its driver" [[$pin getInst] getName] [$best getName] \
+    [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
+}
+detailed_placement
+estimate_parasitics -placement
+
+# Read the constraints again with the tree built
+set ::clock_tree_built 1
+read_constraints
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+
+# Move each clock gate to the tree level that lines up its registers
+# The builder puts clock gates on the macro tree with the tiles, and that
+# tree is clocked early by the tiles' insertion delay, so the gated
+# registers came about 120 ps ahead of the rest and the gates' enables
+# missed by 296 ps.
+align_clock_gates $block $root $clock_buffers
+detailed_placement
+estimate_parasitics -placement
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_checks -path_delay max -scenes slow -fields {fanout capacitance slew} -digits 1
+
+# Repair setup at the slow corner and hold at both
+# Hold gets 10 ps of margin, since the tiles' views and flat timing differ
+# by a few picoseconds at the boundary.
+repair_timing -setup -setup_margin 5 -repair_tns 100
+repair_timing -hold -hold_margin 10 -repair_tns 100
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+estimate_parasitics -placement
+
+# Mend what legalization undid
+repair_timing -setup -repair_tns 100
+repair_timing -hold -hold_margin 10 -repair_tns 100
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+# Report timing and the tree at both corners
+set timing [file join $report_dir timing_cts.txt]
+set handle [open $timing w]
+foreach corner $flow_corners {
+  puts $handle [format "%-6s setup_wns %.1f  setup_tns %.1f  hold_wns %.1f" $corner \
+    [worst_slack -max -scene $corner] [total_negative_slack -max -scene $corner] [worst_slack -min -scene $corner]]
+}
+close $handle
+report_clock_skew -setup -digits 1 >> $timing
+report_clock_skew -hold -digits 1 >> $timing
+report_checks -path_delay max -scenes slow -group_path_count 10 -format end -digits 1 >> $timing
+report_checks -path_delay max -scenes slow -fields {fanout capacitance slew} -digits 1 >> $timing
+report_checks -path_delay min -scenes fast -group_path_count 10 -format end -digits 1 >> $timing
+report_checks -path_delay min -scenes fast -fields {fanout capacitance slew} -digits 1 >> $timing
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $timing
+report_cts -out_file [file join $report_dir cts.txt]
+
+# Summarize the tree's latency at each register of both clocks
+set handle [open [file join $report_dir clock_cts.txt] w]
+foreach clock {clk hclk} {
+  set spread {}
+  dict for {pin corners} [dict get [::clock_arrival::latencies] $clock] {
+    dict for {corner seconds} $corners {
+      dict lappend spread $corner [expr {$seconds * 1e12}]
+    }
+  }
+  dict for {corner values} $spread {
+    set values [lsort -real $values]
+    set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+    puts $handle [format "%-5s %-6s registers %d  latency_min %.1f  latency_mean %.1f  latency_max %.1f  skew %.1f" \
+      $clock $corner [llength $values] [lindex $values 0] $mean [lindex $values end] \
+      [expr {[lindex $values end] - [lindex $values 0]}]]
+  }
+}
+close $handle
+
+# Count SLVT cells among the standard cells
+set cells 0
+set fast 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master getType] ne "CORE"} {
+    continue
+  }
+  incr cells
+  if {[string match *_ASAP7_75t_SL [$master getName]]} {
+    incr fast
+  }
+}
+set handle [open [file join $report_dir flavours_cts.txt] w]
+puts $handle [format "cells       %d\nslvt_cells  %d\nslvt_pct    %.1f" $cells $fast [expr {100.0 * $fast / $cells}]]
+close $handle
+
+foreach name {timing_cts.txt clock_cts.txt flavours_cts.txt} {
+  puts [exec head -n 40 [file join $report_dir $name]]
+}
+
+write_stage $::env(HSC_OUT)

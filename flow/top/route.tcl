@@ -1,0 +1,89 @@
+# Top routing
+source [file dirname [file normalize [info script]]]/../common/openroad.tcl
+source [file dirname [file normalize [info script]]]/settings.tcl
+
+set report_dir $::env(HSC_REPORTS)
+
+read_libraries
+read_macro_libraries
+read_db $::env(HSC_IN)
+set_design_rules $top_signal_layer
+set_wire_rc -clock -layer M5
+set block [ord::get_db_block]
+estimate_parasitics -placement
+set ::clock_tree_built 1
+read_constraints
+
+# Route globally on M2 to M7
+global_route -congestion_iterations 50 -verbose \
+  -congestion_report_file [file join $report_dir congestion_route.rpt]
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+
+# Repair with the routes' parasitics
+repair_design
+repair_timing -setup -repair_tns 100
+repair_timing -hold -hold_margin 10 -repair_tns 100
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file [file join $report_dir congestion_route_repair.rpt]
+check_placement -verbose
+estimate_parasitics -global_routing
+
+# Report timing at global route, both corners
+set timing [file join $report_dir timing_grt.txt]
+set handle [open $timing w]
+foreach corner $flow_corners {
+  puts $handle [format "%-6s setup_wns %.1f  setup_tns %.1f  hold_wns %.1f" $corner \
+    [worst_slack -max -scene $corner] [total_negative_slack -max -scene $corner] [worst_slack -min -scene $corner]]
+}
+close $handle
+report_checks -path_delay max -scenes slow -group_path_count 10 -format end -digits 1 >> $timing
+report_checks -path_delay max -scenes slow -fields {fanout capacitance slew} -digits 1 >> $timing
+report_checks -path_delay min -scenes fast -group_path_count 10 -format end -digits 1 >> $timing
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $timing
+puts [exec head -n 30 $timing]
+
+# Fill every row, in both flavours
+set fillers {}
+foreach vt {L SL} {
+  foreach name {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend fillers ${name}_ASAP7_75t_$vt
+  }
+}
+filler_placement $fillers
+check_placement -verbose
+global_connect
+
+# Route in detail, nothing over M7
+detailed_route -verbose 1 \
+  -output_drc [file join $report_dir route_drc.rpt] \
+  -output_maze [file join $report_dir route_maze.log]
+
+# Check antennas and opens
+check_antennas -report_file [file join $report_dir route_antennas.txt]
+if {![design_is_routed -verbose]} {
+  error "the top has unrouted nets"
+}
+
+# Count the router's violations
+set markers 0
+set drc_report [file join $report_dir route_drc.rpt]
+if {[file exists $drc_report]} {
+  set handle [open $drc_report]
+  foreach line [split [read $handle] "\n"] {
+    if {[string match "violation type:*" [string trim $line]]} {
+      incr markers
+    }
+  }
+  close $handle
+}
+puts "router_violations $markers"
+
+# Keep a failed routing aside, since make removes a failed stage's output
+if {$markers} {
+  write_db [file rootname $::env(HSC_OUT)]_drc.odb
+  error "detailed routing left $markers violations, see $drc_report"
+}
+write_stage $::env(HSC_OUT)
