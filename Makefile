@@ -256,6 +256,21 @@ reset-x-netlist: $(TOP_DIR)/synth.v $(TILE_DIR)/synth.v
 reset-x-selftest:
 	@tests/reset_x/run.sh --selftest
 
+# Flat timing across both levels, clock arrival across the tile ports and
+# the SLVT share of each level and of the whole block
+.PHONY: flat-timing flat-selftest slvt-share
+FLAT_INPUTS = $(TOP_DIR)/final.v $(TOP_SPEF) $(TILE_DIR)/final.v $(TILE_SPEF) $(TOP_DIR)/final.odb $(TILE_DIR)/final.odb
+
+flat-timing: $(FLAT_INPUTS)
+	@JOBS=2 THREADS=2 scripts/flat_timing.sh run
+
+flat-selftest: $(FLAT_INPUTS)
+	@JOBS=2 THREADS=2 scripts/flat_timing.sh selftest
+
+slvt-share: $(TILE_DIR)/final.odb $(TOP_DIR)/final.odb
+	@HSC_TILE_ODB=$(TILE_DIR)/final.odb HSC_TOP_ODB=$(TOP_DIR)/final.odb \
+	  $(OPENROAD) -no_init -exit scripts/slvt_share.tcl
+
 # Both levels to GDS and views, then sign-off and the own checks
 .PHONY: signoff
 signoff:

@@ -472,6 +472,28 @@ reset alone:
   start of a ``clk`` reset can be lost, because the event crossing is masked
   from then on so that the reset itself raises no event.
 
+Clock trees
+~~~~~~~~~~~
+
+Each level's tree is built by OpenROAD's tree builder from LVT buffers
+(BUFx4, BUFx8 and BUFx12), with clock wires estimated on M5. Three steps follow
+the builder:
+
+* The SRAM clock pins are taken off the clock before the tree is built and
+  joined afterwards to the nearest leaf net of the free-running register tree,
+  since the builder would put them on its macro tree ahead of the registers.
+* Each clock gate is moved to the free-running tree net, within 80 um of it,
+  whose arrival plus the gate's own branch delay comes nearest the registers'
+  mean arrival at the slow corner. The builder treats gates as macro sinks and
+  does not balance their branches against the register tree.
+* At the top the tiles stay on the tree as macro sinks. Their timing views
+  carry the tiles' internal insertion delay, so the builder clocks each tile
+  pin early by that delay, and the tiles' registers line up with the top's.
+
+The top's registers that exchange data with a tile must be clocked within 10%
+of the period (88.9 ps) of the mean arrival at that tile's own registers.
+Flat timing across both levels checks this, together with setup and hold.
+
 Clock gating and scan
 ---------------------
 
@@ -485,8 +507,8 @@ closes.
 The top's gates take a registered copy of the reset, which is high from the
 second reset edge to the last (``k + 3`` to ``j + 3``). A gate's clock arrives
 early by the delay of the branch behind it, and the reset, which reaches every
-register of the top in one cycle, missed the tracker gates' enables by up to
-180 ps after the clock tree. The gated registers of the top are therefore
+register of the top in one cycle, missed the tracker gates' enables by 180 to
+296 ps after trial clock trees. The gated registers of the top are therefore
 reset from edge ``k + 2`` or ``k + 3``, which no output shows, since the
 domain's outputs are held in reset over the whole window. The window covers at
 least two edges and passes no edge after the last reset edge.

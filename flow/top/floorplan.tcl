@@ -362,17 +362,12 @@ foreach inst [$block getInsts] {
 anchor_registers $block u_input_stage.* 0 [expr {round($margin_x * $dbu) + 4 * $site_dbu}] $site_dbu
 anchor_registers $block u_output_stage.dout* 1 [expr {round($core_x1 * $dbu) - 4 * $site_dbu}] -$site_dbu
 
-# Hold the subtract and reset registers at the spine centre
+# Hold the subtract registers at the spine centre
 # The subtractor takes the spur total at the centre and the sample from the
 # west edge. Left free, its registers drifted east toward the transport
 # stage, and the total and the result each crossed about 100 um in the same
-# cycle (-41 ps after placement, run top-02). The clk domain's reset reaches
-# every register of the top in one cycle, clock-gate enables included, whose
-# clock comes early by the gated branch's delay. From the west edge it
-# crossed the whole spine and missed a tracker's gate by 278 ps after the
-# tree, so the synchronizer and the hold registers sit at the centre too.
-# The registers fill the middle rows of the spine outward from the channel
-# between tile columns 1 and 2.
+# cycle (-41 ps after placement, run top-02). The registers fill the middle
+# rows of the spine outward from the channel between tile columns 1 and 2.
 set centre_x [expr {round(($tile_x0 + 2 * $tile_width + 1.5 * $tile_channel) * $dbu)}]
 set spine_rows {}
 foreach row [$block getRows] {
@@ -387,7 +382,7 @@ set middle [expr {[llength $spine_rows] / 2}]
 set centre_registers {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[string match u_subtract.y_* $name] || [string match u_reset_sync.* $name] || [string match rst_* $name]} {
+  if {[string match u_subtract.y_* $name]} {
     lappend centre_registers [list [$inst getName] $inst]
   }
 }
