@@ -70,6 +70,30 @@ overflow and DRC are not measured before routing.
      - 39,282
      - 4,648
      - 62.9% after repair
+   * - tile-04
+     - 512c079
+     - tile, hold margin 16 ps
+     - routed, GDS and views
+     - -24.8
+     - -476
+     - +11.9 (FF)
+     - 0
+     - 0
+     - 39,928
+     - 4,697
+     - 62.4% after repair
+   * - tile-05
+     - 7ffa7a6
+     - tile, clock gates aligned
+     - routed, GDS and views
+     - -0.6
+     - -0.6
+     - +11.6 (FF)
+     - 0
+     - 0
+     - 40,270
+     - 4,732
+     - 62.8% after repair
    * - top-00
      - 7d7dded
      - top, tiles as macros
@@ -107,6 +131,42 @@ overflow and DRC are not measured before routing.
      - 4,213
      - 50.9%
 
+   * - top-03
+     - 8729e52 (floorplan)
+     - top, subtract registers at the centre
+     - detailed placement
+     - -0.0
+     - -0.0
+     - not run
+     - not run
+     - not run
+     - 34,459 placed
+     - 4,767 placed
+     - 51.1%
+   * - top-04
+     - 8729e52
+     - top, first clock tree trials
+     - clock tree, stopped
+     - -296 to -181
+     - -20,498
+     - -148 (SS)
+     - not run
+     - not run
+     - 
+     - 
+     - 51.1%
+   * - top-05
+     - 4d4dc9b
+     - top, gate reset registered, tile-04 views
+     - clock tree
+     - +5.0
+     - 0
+     - +9.9 (FF)
+     - not run
+     - not run
+     - 
+     - 
+     - 51.1%
 Cells and area are those of synthesis, buffers included. The top's figures are
 its own logic.
 
@@ -207,6 +267,82 @@ and held the reset. It is not the landing's layout, and ``signoff run`` has
 not been run on it. Hold at FF is 6.1 ps, less than the 10 ps aimed for, and
 flat timing at the top can lose 4 to 6 ps of it, so the next run needs a
 larger hold margin or balanced gated branches.
+
+tile-04: gated branches ahead of the tree
+-----------------------------------------
+
+The tile was rebuilt on the current RTL with 16 ps of hold margin. It routed
+with no violation and no overflow, bit slices and scan chains pass, and hold
+is 11.9 ps at FF. Setup at SS after extraction is -24.8 ps (TNS -476 ps), and
+every failing endpoint is an LMS product behind a clock gate::
+
+   slow   setup_wns -24.8  setup_tns -476.3  hold_wns 27.8
+   fast   setup_wns 153.4  setup_tns 0.0  hold_wns 11.9
+   95.8         network latency coef_fraction_re_q[7]/CLK
+          225.3 network latency phase_product.theta[27]/CLK
+
+The tree builder puts clock gates on its macro tree and does not balance
+their branches against the register tree, so the gated registers are clocked
+about 125 ps ahead of the rest. Repair cannot buy that back on a path of
+logic from the lane select into the products. ``scripts/clock_gates.tcl`` now
+moves each gate to the free-running tree net whose arrival plus the gate's
+branch delay meets the registers' mean arrival. Right after the tree the next
+run reads +1.8 ps setup and 28.5 ps skew over all 2,366 registers, where
+tile-04 read +2.2 ps with the gated branches hidden behind repair.
+
+top-03 and top-04: the top's clock tree
+---------------------------------------
+
+With the subtract registers fixed at the spine centre the placed top met
+setup (-0.0 ps, 2.0% SLVT), against -41.2 ps in top-02. Its first clock
+trees failed in three steps:
+
+=====================================  ==========  ===================================
+tree                                   WNS (ps)    worst endpoint
+=====================================  ==========  ===================================
+builder alone                          -295.9      ``u_tracker_b.u_sample_gate.icg/ENA``
+clock gates aligned                    -278.3      ``u_tracker_a.u_sample_gate.icg/ENA``
+reset synchronizer at the centre       -180.8      ``u_tracker_a.u_sample_gate.icg/ENA``
+=====================================  ==========  ===================================
+
+The builder put the six clock gates on its macro tree with the tiles, which it
+clocks about 220 ps early for the tiles' insertion delay. Aligning the gates
+with ``scripts/clock_gates.tcl`` left them early only by their own branch
+delay (118 to 194 ps), but the reset still reached the gates' enables through
+up to 900 ps of buffered wire, since one reset net drives every register of
+the top. Moving the synchronizer to the centre shortened that only to
+-180.8 ps and made the west input registers miss by 59 ps at placement. The
+clock-gate enables now take a registered copy of the reset (commit 1e0902b),
+and the synchronizer stays at the west end. The builder's register tree is
+seven buffers deep, with a mean arrival of about 500 ps at SS, because it
+balances the register tree to the tiles' clock pins plus their 221 ps of
+insertion delay.
+
+tile-05: the tile after aligned gates
+-------------------------------------
+
+With the gates aligned, the routed tile reads -0.6 ps at SS, on one output
+port against its 444 ps budget, and +7.4 ps on the worst register::
+
+   slow   setup_wns -0.6  setup_tns -0.6  hold_wns 27.4
+   fast   setup_wns 151.2  setup_tns 0.0  hold_wns 11.6
+   slow   registers 2366  latency_min 198.0  latency_mean 205.2  latency_max 220.3  skew 22.3
+
+Routing again ended with no overflow and no violation, the bit slices and
+chains pass, and SLVT is 20.2% (22.1% in tile-04). This is the tile that the
+top's runs from top-06 on read.
+
+top-05: the top's tree with a registered gate reset
+---------------------------------------------------
+
+With the reset synchronizer back at the west end and the gates on the
+registered reset, the placed top read +1.1 ps, and after the tree and repair
++5.0 ps setup at SS and +9.9 ps hold at FF, on the tile-04 views. The
+register tree spreads its arrivals from 292 to 585 ps at SS, and the worst
+path right after the tree ran from an FFT register behind its gate, 160 ps
+late against a tracker register (-99.5 ps before repair). The FFT gate's
+target arrival, 284 ps, has no tree net within 80 um of it, so its branch
+ends about 65 ps late.
 
 Not checked yet
 ---------------

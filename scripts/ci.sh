@@ -37,8 +37,8 @@ verdict() {
 # Function checks, beside the flow
 (
   step "model self-test" tests/model/run.sh
-  step "tile lock design bench" verdict signoff/hsc_tile.toml -j 2 --only lock,design,bench --out build/ci/signoff_tile_bench
-  step "top lock design bench mutants" verdict signoff/hsc_top.toml -j 4 --only lock,design,bench,mutants --out build/ci/signoff_top_bench
+  step "tile lock design bench coverage" verdict signoff/hsc_tile.toml -j 2 --only lock,design,bench,coverage --out build/ci/signoff_tile_bench
+  step "top lock design bench coverage mutants" verdict signoff/hsc_top.toml -j 4 --only lock,design,bench,coverage,mutants --out build/ci/signoff_top_bench
 ) &
 function_checks=$!
 
