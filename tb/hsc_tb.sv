@@ -247,6 +247,7 @@ module hsc_tb;
   // Over-range bookkeeping
   int          ovr_freeze_groups = 0;
   int          ovr_other_groups = 0;
+  int          invalid_groups = 0;
 
   task automatic make_group(input longint n, input logic [22:0] lfsr,
                             output logic valid, output logic [47:0] data, output logic [3:0] ovr);
@@ -266,6 +267,8 @@ module hsc_tb;
       valid = 1'b0;
     if (valid_alternate && n % 2 == 1)
       valid = 1'b0;
+    if (!valid)
+      invalid_groups = invalid_groups + 1;
     data = '0;
     for (int k = 0; k < 4; k++) begin
       index = 32'(4 * n + k);
@@ -1190,6 +1193,75 @@ module hsc_tb;
                4.0 * real'(valid_outputs) / real'(last_valid_edge - first_valid_edge + 1));
     if (fft_irq_count >= 0)
       $display("FIGURE fft_cycles %0d", fft_irq_count - fft_apply_count);
+    workload_tail();
+  endtask
+
+  // Held coefficients, invalid groups and a reset in traffic, after the figures
+  task automatic workload_tail();
+    longint at;
+    int     gaps_from;
+    int     held_re[8];
+    int     held_im[8];
+    int     re[8];
+    int     im[8];
+
+    // Enable every tile on its held coefficient with ADAPT clear, traffic back on
+    quiet_to = count_now + 40;
+    for (int t = 0; t < 8; t++)
+      reg_write(tile_cfg_addr(t), tile_word(1'b1, 1'b0, 1'(t % 2), 1'b0, t + 2, 4));
+    apply_armed(120, at);
+    progress($sformatf("every tile enabled on its held coefficient, ADAPT clear, from COUNT %0d", at));
+    wait_count(at + 20);
+    read_coefficients(held_re, held_im);
+    for (int t = 0; t < 8; t++)
+      if (held_re[t] == 0 && held_im[t] == 0)
+        fail($sformatf("tile %0d holds no coefficient to show at its enable", t));
+    wait_count(count_now + 400);
+    read_coefficients(re, im);
+    for (int t = 0; t < 8; t++)
+      if (re[t] != held_re[t] || im[t] != held_im[t])
+        fail($sformatf("tile %0d coefficient moved with ADAPT clear: %0d %0d to %0d %0d",
+                       t, held_re[t], held_im[t], re[t], im[t]));
+
+    // Adapt every tile through invalid groups
+    valid_gap_permille = 300;
+    stage_all_tiles(6);
+    apply_armed(120, at);
+    wait_count(at);
+    progress("every tile adapting with groups dropped at random");
+    gaps_from = invalid_groups;
+    wait_count(at + 600);
+    read_coefficients(re, im);
+    $display("invalid groups while adapting %0d", invalid_groups - gaps_from);
+    if (invalid_groups - gaps_from < 100)
+      fail("too few invalid groups while the tiles adapt");
+    valid_gap_permille = 0;
+
+    // Reset the clk domain in traffic, every tile adapting
+    progress("rst_n low in traffic with every tile adapting");
+    rst_assert_req = 1'b1;
+    while (running)
+      @(posedge clk);
+    wait_hclk(8);
+    rst_release_req = 1'b1;
+    while (!running)
+      @(posedge clk);
+    wait_count(40);
+
+    // Check that every coefficient restarted from zero
+    read_coefficients(re, im);
+    for (int t = 0; t < 8; t++)
+      if (re[t] != 0 || im[t] != 0)
+        fail($sformatf("tile %0d coefficient %0d %0d after a reset in traffic", t, re[t], im[t]));
+
+    // Adapt again from zero
+    reg_write(trk_freq_addr(0), tone_freq[0]);
+    reg_write(trk_freq_addr(1), tone_freq[1]);
+    stage_all_tiles(7);
+    apply_armed(120, at);
+    progress($sformatf("tiles adapting again after the reset from COUNT %0d", at));
+    wait_count(at + 600);
+    read_coefficients(re, im);
   endtask
 
   // reset_clk run
