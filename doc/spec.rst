@@ -540,6 +540,14 @@ line                           measured as                                 bound
                                ``irq`` for ``FFT_DONE``
 =============================  ==========================================  =========
 
+RTL freeze
+----------
+
+The RTL is frozen from commit 1e0902b. From there on, an RTL change needs a
+reason from a report, a review or a failing test, given in its commit. The die
+areas at the freeze are goals of sign-off: 87,494 um2 for the top
+(430.92 x 203.04 um) and 7,913 um2 for the tile (91.584 x 86.4 um).
+
 Floorplan
 ---------
 
@@ -556,23 +564,28 @@ The outlines come from the measured cell areas of synthesis at ``QW_DEPTH``
 ====================  ==============================================
 item                  derivation
 ====================  ==============================================
-tile cell area        4,325 um2
-tile core             4,325 / 0.58 = 7,457 um2, at least 84.2 um high
-                      for two SRAMs beside each row, so 87.7 x 84.2 um
-tile outline          89.9 x 86.4 um with the core margin
-top cell area         4,500 um2 own, 8 x 4,325 um2 in the tiles
+tile cell area        4,347 um2
+tile core             4,347 / 0.58 = 7,495 um2, at least 84.2 um high
+                      for two SRAMs beside each row, so 89.4 x 84.2 um
+tile outline          91.6 x 86.4 um with the core margin
+top cell area         4,516 um2 own, 8 x 4,347 um2 in the tiles
 SRAM area             5 x 702.2 + 351.1 = 3,862 um2
-top core              (4,500 + 34,600 + 3,862) / 0.52 = 82,600 um2
-                      wanted; 420.6 x 200.9 um placed
+top core              (4,516 + 34,780 + 3,862) / 0.52 = 83,000 um2
+                      wanted; 427.5 x 200.9 um placed
 rows and spine        two tile rows of 86.4 um and a 28.1 um spine
 columns               four tile columns with 5.2 um channels and a
                       47 um east column of two SRAM columns
 ====================  ==============================================
 
-The die is 424.0 x 203.0 um (2.09 to 1). Its height is set by the tile rows
+The die is 430.9 x 203.0 um (2.12 to 1). Its height is set by the tile rows
 and the spine, and its width by the tile columns and the SRAMs, so utilization
-comes to 50.9% rather than 52%. The spine is 28.1 um rather than the 22 um
-minimum, because the first placements crowded its cut of 460 to 620 bits.
+comes to 50.3% rather than 52%. The spine is 28.1 um rather than the 22 um
+minimum, because the first placements crowded its cut of 460 to 620 bits. At
+22 um a trial global route overflowed by 48,016. At 28.1 um global routing
+ends without overflow once it is given 30 or more congestion iterations.
+
+The subtract registers are placed by script in the middle rows of the spine
+at the centre, and the input and output registers beside their pins.
 
 Power and IR drop
 -----------------

@@ -49,3 +49,8 @@ model = ["sim/fakeram_256x64.v"]
 [[macro]]
 name = "fakeram7_256x32"
 model = ["sim/fakeram7_256x32.v"]
+
+# Die area at RTL freeze, 91.584 x 86.4 um
+[[goal]]
+figure = "die_area_um2"
+max = 7912.9

@@ -57,3 +57,8 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after global placement"
+
+# Die area at RTL freeze, 430.92 x 203.04 um
+[[goal]]
+figure = "die_area_um2"
+max = 87494.0
