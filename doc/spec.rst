@@ -581,8 +581,9 @@ The die is 430.9 x 203.0 um (2.12 to 1). Its height is set by the tile rows
 and the spine, and its width by the tile columns and the SRAMs, so utilization
 comes to 50.3% rather than 52%. The spine is 28.1 um rather than the 22 um
 minimum, because the first placements crowded its cut of 460 to 620 bits. At
-22 um a trial global route overflowed by 48,016. At 28.1 um global routing
-ends without overflow once it is given 30 or more congestion iterations.
+22 um a trial global route overflowed by 48,016. At 28.1 um the top's global
+route after the clock tree ends without overflow, with 12% of each layer's
+tracks held back for detailed routing (run top-06).
 
 The subtract registers are placed by script in the middle rows of the spine
 at the centre, and the input and output registers beside their pins.

@@ -15,6 +15,11 @@ set ::clock_tree_built 1
 read_constraints
 
 # Route globally on M2 to M7
+# With the common 25% capacity reserve the spine had not cleared its
+# overflow after 26 congestion iterations (35 minutes). The top's signal
+# layers are 23% used overall, so 12% is reserved, with which global routing
+# ended without overflow in two minutes.
+set_global_routing_layer_adjustment M2-$top_signal_layer 0.12
 global_route -congestion_iterations 50 -verbose \
   -congestion_report_file [file join $report_dir congestion_route.rpt]
 estimate_parasitics -global_routing
