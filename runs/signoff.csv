@@ -1,0 +1,17 @@
+name,figure,value
+hsc_tile,bench_fft_cycles,5836
+hsc_tile,bench_latency_cycles,4
+hsc_tile,bench_lms_loop_cycles,12
+hsc_tile,bench_samples_per_cycle,4
+hsc_tile,cell_area_um2,4732.41
+hsc_tile,core_area_um2,7533.08
+hsc_tile,die_area_um2,7912.86
+hsc_tile,excepted_endpoints,0
+hsc_tile,exceptions,2
+hsc_tile,hold_slack_ns,0.011703
+hsc_tile,period_ns,0.88889
+hsc_tile,power_mw,25.5052
+hsc_tile,setup_slack_ns,-0.000725
+hsc_tile,synth_cells,36453
+hsc_tile,timed_endpoints,9680
+hsc_tile,wire_length_um,170165
