@@ -167,6 +167,18 @@ overflow and DRC are not measured before routing.
      - 
      - 
      - 51.1%
+   * - top-06
+     - 06cdbfa
+     - top, tile-05 views
+     - detailed routing
+     - -13.9 (global route)
+     - -16.9
+     - +7.4 (FF)
+     - 0
+     - 3,790 after 3 passes
+     - 33,286
+     - 4,228
+     - 50.3%
 Cells and area are those of synthesis, buffers included. The top's figures are
 its own logic.
 
@@ -343,6 +355,37 @@ path right after the tree ran from an FFT register behind its gate, 160 ps
 late against a tracker register (-99.5 ps before repair). The FFT gate's
 target arrival, 284 ps, has no tree net within 80 um of it, so its branch
 ends about 65 ps late.
+
+top-06: the top routed on the tile-05 views
+-------------------------------------------
+
+The top was rebuilt from synthesis on the hardened tile of tile-05
+(91.6 x 86.4 um), so the die is 430.9 x 203.0 um (2.12 to 1) at 50.3%. After
+placement it read +1.1 ps, and after the tree and repair +5.0 ps setup at SS
+and +10.0 ps hold at FF, with 2.7% SLVT::
+
+   clk   slow   registers 3609  latency_min 290.5  latency_mean 520.4  latency_max 607.9  skew 317.3
+   hclk  slow   registers 114  latency_min 310.2  latency_mean 316.0  latency_max 330.9  skew 20.7
+
+Global routing with the common 25% reserve on every layer had not cleared
+the spine's overflow after 26 congestion iterations and 35 minutes, and was
+stopped. A trial on the same database with 12% reserved routed without
+overflow in two minutes (23.1% usage, M2 33%, M4 35%, M7 3%), and the flow
+now reserves 12% at the top. Repair at global route left -13.9 ps setup
+(TNS -16.9 ps) and +7.4 ps hold at FF, after 104 slew buffers, 31 setup
+buffers, 568 resized cells and 280 hold buffers.
+
+Detailed routing converges slowly in the spine, on M2 to M4::
+
+   Number of violations = 16712   (first pass)
+   Number of violations = 4606    (first optimization pass)
+   Number of violations = 3790    (second optimization pass)
+
+Most markers are end-of-line keep-outs and spacing on M2 and M3, where the
+spine holds about twice the cell density of a tile. The register tree's
+spread of 317 ps at SS is far above the tile's 22 ps. Both point at the
+same remedy for the next pass: a clock trunk along the spine instead of the
+builder's H-tree, and fewer cells per spine row.
 
 Not checked yet
 ---------------

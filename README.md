@@ -11,72 +11,78 @@ AHB-Lite port on a 400 MHz fabric clock.
 
 ![Placed top level](runs/top_place.png)
 
-The design is **not signed off**. The RTL, model and testbench are complete
-and pass bit-exactly, and both levels are placed within the setup bar. Clock
-trees, routing, GDS and the full sign-off run are the next step.
+The design is **not signed off**. The tile is hardened to GDS, LEF and
+Liberty and its `signoff run` is open on 0.7 ps of setup. The top is placed,
+its clock tree is built and it is in detailed routing. What still fails is
+listed in `signoff/pending` and below. The RTL is frozen from commit 1e0902b.
 
 ## Targets and measured results
 
-Bench figures come from `tests/bench/run.sh` and `signoff run --only
-lock,design,bench,mutants` at commit 26c7984. Layout figures come from the
-runs named, listed with their commits in `runs/README.rst`. Timing is at the
-slow corner (SS, 0.63 V, 100 C) with 5% derate and the specification's
-uncertainty, with an ideal clock after detailed placement.
+Figures come from the runs named, listed with their commits in
+`runs/README.rst`, and from `signoff run` where the source says so. Timing is
+setup at SS (0.63 V, 100 C) and hold at FF, with 5% derate and the
+specification's uncertainty, on extracted parasitics after routing.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| throughput | 4 samples per cycle | 4.000 | bench `workload` |
+| throughput | 4 samples per cycle | 4.000 | bench `workload`, sign-off of the tile |
 | input to output latency | at most 4 cycles | 4 | bench `workload` |
 | LMS loop | at most 16 cycles | 12 | bench `workload` |
 | capture, transform and search | at most 7,000 cycles | 5,836 (to `irq`) | bench `workload` |
-| output bit-exact with the model | every cycle of every run | 12 of 12 runs | bench |
-| mutants caught | 85% of 30, 70% of 20 in control | 28 of 30, 17 of 20 | sign-off at the top |
-| tile cells (estimate) | about 27,000 | 36,228 at `QW_DEPTH` 128 | run tile-02 |
-| top's own cells (estimate) | about 19,000 | 33,147 | run top-02 |
-| tile utilization at start | 58% | 58.5% | run tile-02 |
-| top utilization at start | 52% | 50.9% | run top-02 |
-| top aspect ratio | about 2 to 1 | 424.0 x 203.0 um, 2.09 to 1 | run top-02 |
-| tile setup slack after placement | within about 44 ps of 888.89 ps | -0.2 ps | run tile-02 |
-| top setup slack after placement | within about 44 ps of 888.89 ps | -41.2 ps | run top-02 |
-| SLVT share | at most 28% | tile 14.2%, top 3.0% | runs tile-02, top-02 |
-| bit-slice registers on their sites | within one row, in bit order | 1,252 of 1,252 after placement | run tile-01 |
-| static IR drop | 1.0% tile, 2.0% top | not measured yet | |
-| sign-off | SIGNOFF PASS at both levels | not run whole yet | |
+| output bit-exact with the model | every cycle of every run | 12 of 12 runs | bench, on RTL and on the tile's netlists (gatesim) |
+| coverage | 90% of lines and branches | top 99.4% and 98.9%, tile 100% and 96.9% | sign-off, commit ede1dc5 |
+| mutants caught | 85% of 30, 70% of 20 in control | top 28 of 30 and 18 of 20, tile 28 of 30 and 20 of 20 | sign-off, commit 2fa3f72 |
+| tile cells (estimate) | about 27,000 | 36,453 synthesized, 40,270 placed | tile sign-off, run tile-05 |
+| top's own cells (estimate) | about 19,000 | 33,286 synthesized | run top-06 |
+| tile utilization at start | 58% | 57.7% | run tile-05 |
+| top utilization at start | 52% | 50.3% | run top-06 |
+| top aspect ratio | about 2 to 1 | 430.9 x 203.0 um, 2.12 to 1 | run top-06 |
+| tile setup at SS, 888.89 ps | slack at least 0 | -0.7 ps (one output port), +7.4 ps on registers | tile sign-off, run tile-05 |
+| tile hold at SS and FF | slack at least 0 | +11.7 ps | tile sign-off, run tile-05 |
+| top setup and hold | slack at least 0 | -13.9 ps setup, +7.4 ps hold at global route | run top-06 |
+| tile routing | no violation | 0 markers, 0 overflow | tile sign-off, run tile-05 |
+| top routing | no violation | 3,208 markers after three detailed passes, still running | run top-06 |
+| SLVT share | at most 28% | tile 20.2%, top's own 2.7% | runs tile-05, top-06 |
+| bit-slice registers on their sites | within one row, in bit order | 1,252 of 1,252 on the routed tile | run tile-05 |
+| static IR drop | 1.0% tile, 2.0% top | tile within 1.0% (sign-off); top not run | tile sign-off |
+| sign-off | SIGNOFF PASS at both levels | tile OPEN (setup -0.7 ps), top not run whole | tile sign-off, commit f314580 |
 
 ## Closed and open
 
 Closed: specification, interface and review table (R1 to R17); the
-bit-exact reference model with its own self-test; the full RTL at the
-specification's size; the self-checking testbench with twelve runs, which
-also catches the mutants that sign-off draws; the tile flow through placement
-with bit-slice placement and four scan chains; the top floorplan with the
-tiles in two rows either side of the spine and the SRAMs in the east column;
-both levels placed within the setup bar before the clock tree; CI as
-described below.
+bit-exact reference model with its own self-test; the full RTL, frozen from
+commit 1e0902b; the self-checking testbench with twelve runs, which catches
+the mutants that sign-off draws at both levels; the hardened tile from RTL to
+GDS, LEF and Liberty at SS and FF, with its own sign-off run whole (26 checks
+pass, among them DRC, LVS, IR, equivalence, crossings, gate-level simulation
+and power); the bit-slice rule on the routed tile; the top through placement
+and clock tree within the setup bar; the project's own checks (scan shift
+through every chain, four-state reset simulation, flat timing with the clock
+arrival across the tile ports, SLVT share, floorplan and scan targets), each
+seen to fail once on a broken input; `make signoff`; CI with coverage.
 
 Open, each listed in `signoff/pending`:
 
-* Clock trees, routing, GDS, hand-off views and the full sign-off run of both
-  levels. The tile's back end (`make tile-cts tile-route tile-final
-  tile-views`) has routed one tile with no violation at +5.4 ps setup and
-  +6.1 ps hold (run tile-03, `runs/tile_route.png`), but on the RTL before
-  commit 26c7984, and sign-off has not been run on it. The top has no clock
-  tree or routing yet.
-* Cell counts above the estimates. The tile is 36,228 cells at the smallest
-  accepted table depth, because the multipliers, the 1,008-bit delay line that
-  aligns sine and cosine with the residual, and the synchronous reset of every
-  flop dominate the tile, not the table. The top's own logic is 33,147 cells,
-  mostly the two trackers' carry-save error products, the FFT and the spine
-  registers.
-* Top utilization is 50.9% against the 52% start, because the die is set by
-  the tile columns and the 28 um spine. A trial global route of the placed
-  top still overflows in the spine beside tile column 2 (4,664 at 28 um,
-  48,016 at 22 um); a 33 um spine routed clean but fell to 48.3%. See
-  `runs/README.rst`, run top-02.
-* The CI floorplan check covers utilization, pin sides, orientation,
-  channels, keep-outs and routing layers. It does not trace scan chains,
-  because CI stops the tile at global placement; `make tile-scan-check`
-  traces them on the placed tile.
+* The tile misses setup by 0.7 ps on one output port (`coef_im[0]`, 444 ps
+  budget). A trial ECO that swaps the two LVT cells of that path to SLVT on the
+  routed database gives +7.4 ps with no cell moved; it is not yet part of the
+  flow, because every top stage reads the tile's views and would have to run
+  again.
+* The top has not reached GDS. Its detailed routing converges slowly in the
+  spine, on M2 to M4 (3,208 markers after three passes, run top-06), and the
+  builder's H-tree spreads the top's register clock over 317 ps. So `signoff
+  run` of the top, flat timing and the scan simulation on the routed top, and
+  the top's IR analysis have not run on a final database.
+* Cell counts are above the estimates. The tile is 36,453 cells at the
+  smallest accepted table depth, because the multipliers, the 1,008-bit delay
+  line that aligns sine and cosine with the residual, and the synchronous
+  reset of every flop dominate it, not the table. The top's own logic is
+  33,286 cells, mostly the two trackers' carry-save error products, the FFT
+  and the spine registers. Placed, the block comes to about 360,000 cells
+  against the 235,000 estimated.
+* Top utilization is 50.3% against the 52% start, because the die is set by
+  the tile columns and the 28.1 um spine, which global routing needs (a
+  22 um spine overflowed by 48,016).
 
 ## Building and testing
 
@@ -84,21 +90,33 @@ The test command, which CI runs, is
 
     make ci
 
-It runs the model's self-test, `signoff run --only lock,design,bench` on both
-levels with mutants at the top, the tile flow through global placement, the
-top's synthesis, `signoff run --early` on the placed tile and on the top's
-netlist, and the floorplan check of both levels at global placement. It takes
-about 20 minutes on 15 cores. Other targets:
+It runs the model's self-test, `signoff run --only lock,design,bench,coverage`
+on both levels with mutants at the top, the tile flow through global
+placement, the top's synthesis, `signoff run --early` on the placed tile and on
+the top's netlist, and the floorplan check of both levels at global placement.
+It takes about 20 minutes on 15 cores. Other targets:
 
 | target | result |
 |---|---|
-| `make tile` | tile from RTL to detailed placement in `build/hsc_tile/` |
-| `make top` | top from RTL to detailed placement in `build/hsc_top/` |
+| `make signoff` | both levels to GDS and views, then `signoff run` of each level and every own check below (several hours) |
+| `make tile tile-cts tile-route tile-final tile-views` | tile from RTL to GDS, LEF and Liberty at SS and FF in `build/hsc_tile/` |
+| `make top top-cts top-route top-final top-views` | top from RTL to GDS, netlist, SPEF, LEF and Liberty in `build/hsc_top/` (needs the tile's views) |
+| `make floorplan-check` | utilization, pin sides, orientation, channels, keep-outs and layers of both levels |
+| `make tile-bitslice-final` | bit-slice rule on the routed tile |
+| `make scan-sim` | scan shift through every chain of the routed tile and top |
+| `make reset-x`, `make reset-x-netlist` | four-state reset simulation in Icarus, RTL and netlists |
+| `make flat-timing` | flat timing of the top with all tiles expanded, and clock arrival across the tile ports |
+| `make slvt-share` | SLVT share of each level and of the whole block |
 | `tests/bench/run.sh` | the twelve testbench runs |
 | `tests/model/run.sh` | the model's self-test |
 
+Each own check has a self-test that shows it failing on a broken input
+(`make scan-sim-selftest`, `make reset-x-selftest`, `make flat-selftest`,
+`make tile-bitslice-selftest`, and `HSC_SLVT_LIMIT=1` for the SLVT share).
+
 `build/` is where every result goes. Point it at a cache folder by hand if you
-want results to survive a fresh checkout.
+want results to survive a fresh checkout. Run every target of one build with
+the same `THREADS`, since the thread count is part of each stage's inputs.
 
 ## Tools
 
