@@ -168,7 +168,7 @@ TILE_SPEF := $(TILE_DIR)/final.spef
 tile-cts: $(TILE_DIR)/4_cts.odb
 tile-route: $(TILE_DIR)/5_route.odb
 tile-final: $(TILE_DIR)/final.odb $(TILE_DIR)/final.gds
-tile-views: $(TILE_DIR)/$(TILE).lef $(TILE_DIR)/$(TILE)_ss.lib $(TILE_DIR)/$(TILE)_ff.lib
+tile-views: $(TILE_DIR)/$(TILE).lef $(TILE_DIR)/$(TILE)_ss.lib $(TILE_DIR)/$(TILE)_ff.lib $(TILE_DIR)/$(TILE)_tt.lib
 
 # Clock tree, repair at both corners
 $(TILE_STAMPS)/cts: FORCE $(TILE_DIR)/3_place.odb
@@ -226,6 +226,11 @@ $(TILE_DIR)/$(TILE)_ss.lib: $(TILE_STAMPS)/views
 $(TILE_DIR)/$(TILE)_ff.lib: $(TILE_STAMPS)/views
 	@$(TILE_VIEWS_ENV) HSC_CORNER=fast HSC_LIB=$@ \
 	  $(RUN_STAGE) views-ff $(TILE_LOGS)/15_views_ff.log $(OPENROAD) -no_init -exit flow/tile/views.tcl
+
+# The typical view serves the top's power and clock-slew checks
+$(TILE_DIR)/$(TILE)_tt.lib: $(TILE_STAMPS)/views
+	@$(TILE_VIEWS_ENV) HSC_CORNER=typical HSC_LIB=$@ \
+	  $(RUN_STAGE) views-tt $(TILE_LOGS)/16_views_tt.log $(OPENROAD) -no_init -exit flow/tile/views.tcl
 # ---- end of tile clock tree, routing, final layout and views ----
 
 # Top level

@@ -170,12 +170,12 @@ overflow and DRC are not measured before routing.
    * - top-06
      - 06cdbfa
      - top, tile-05 views
-     - detailed routing
-     - -13.9 (global route)
-     - -16.9
-     - +7.4 (FF)
+     - routed with 2 markers, GDS by hand
+     - -111.6
+     - -5,847
+     - -4.7 (SS)
      - 0
-     - 3,790 after 3 passes
+     - 2
      - 33,286
      - 4,228
      - 50.3%
@@ -381,11 +381,40 @@ Detailed routing converges slowly in the spine, on M2 to M4::
    Number of violations = 4606    (first optimization pass)
    Number of violations = 3790    (second optimization pass)
 
-Most markers are end-of-line keep-outs and spacing on M2 and M3, where the
-spine holds about twice the cell density of a tile. The register tree's
-spread of 317 ps at SS is far above the tile's 22 ps. Both point at the
-same remedy for the next pass: a clock trunk along the spine instead of the
-builder's H-tree, and fewer cells per spine row.
+Most markers were end-of-line keep-outs and spacing on M2 and M3, where the
+spine holds about twice the cell density of a tile. The route stage ended
+after 111 minutes with two markers, both M4 spacing between an SRAM's bottom pin
+wire and the SRAM stacked below it::
+
+   violation type: Metal Spacing
+     srcs: inst:u_fft.u_bank_a0.u_macro net:u_fft.u_bank_a1.read_data\[0\]
+     bbox = (412.4520, 43.1040) - (412.4760, 43.1520) on Layer M4
+
+The stacked SRAMs abut, so the lowest pin of the upper one has no room for
+its wire's end. The route stage stops on any marker, so make ends there. To
+run sign-off on the whole top however dirty, ``flow/top/finish.tcl`` and
+``flow/top/views.tcl`` were run by hand on the router's database
+(``5_route_drc.odb``), which make does not do. The figures below come from
+that final database, with its two markers::
+
+   slow   setup_wns -111.6  setup_tns -5846.9  hold_wns -4.7
+   fast   setup_wns 129.2  setup_tns 0.0  hold_wns -2.0
+   clk   slow   registers 3609  latency_min 275.1  latency_mean 512.2  latency_max 587.9  skew 312.8
+
+Timing after extraction is about 100 ps worse than at global route. The
+worst paths are the register bus's read multiplexer into
+``u_ctrl.u_bus.response_data`` and the subtract's overflow flags, with slews
+of 150 to 220 ps on nets of 25 to 40 fF, so the detailed routes in the spine
+run far longer than their global estimates. Flat timing with the eight
+routed tiles reads -133.9 ps setup at SS and -5.2 ps hold at FF. The SLVT
+share is 3.6% of the top's own cells and 18.4% of the whole block, and the
+scan simulation shifts all nine chains of the routed top.
+
+The next pass needs: a gap between stacked SRAMs; a clock trunk along the
+spine instead of the builder's H-tree, whose register tree spreads over
+313 ps; fewer cells per spine row, or a wider spine, so that detailed routes
+follow their global routes; and the register bus's read path pipelined or
+placed at the west end.
 
 Not checked yet
 ---------------

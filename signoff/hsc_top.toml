@@ -49,7 +49,7 @@ model = ["sim/fakeram7_256x32.v"]
 name = "hsc_tile"
 lef = "build/hsc_tile/hsc_tile.lef"
 gds = "build/hsc_tile/final.gds"
-lib = { slow = "build/hsc_tile/hsc_tile_ss.lib", fast = "build/hsc_tile/hsc_tile_ff.lib" }
+lib = { slow = "build/hsc_tile/hsc_tile_ss.lib", fast = "build/hsc_tile/hsc_tile_ff.lib", typical = "build/hsc_tile/hsc_tile_tt.lib" }
 
 # Scan ports are added to chains in layout
 [[inserted]]

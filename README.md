@@ -9,12 +9,14 @@ coefficient by LMS. A 1,024-point FFT with a peak search finds a new tone and
 seeds one of the two tone trackers. Firmware reaches the block over a 32-bit
 AHB-Lite port on a 400 MHz fabric clock.
 
-![Placed top level](runs/top_place.png)
+![Routed top level](runs/top_route.png)
 
 The design is **not signed off**. The tile is hardened to GDS, LEF and
-Liberty and its `signoff run` is open on 0.7 ps of setup. The top is placed,
-its clock tree is built and it is in detailed routing. What still fails is
-listed in `signoff/pending` and below. The RTL is frozen from commit 1e0902b.
+Liberty and its `signoff run` is open on 0.7 ps of setup. The top is routed
+with two markers left and misses setup by about 110 ps after extraction, and
+its GDS was streamed by hand from the router's database (run top-06). What
+still fails is listed in `signoff/pending` and below. The RTL is frozen from
+commit 1e0902b.
 
 ## Targets and measured results
 
@@ -39,12 +41,12 @@ specification's uncertainty, on extracted parasitics after routing.
 | top aspect ratio | about 2 to 1 | 430.9 x 203.0 um, 2.12 to 1 | run top-06 |
 | tile setup at SS, 888.89 ps | slack at least 0 | -0.7 ps (one output port), +7.4 ps on registers | tile sign-off, run tile-05 |
 | tile hold at SS and FF | slack at least 0 | +11.7 ps | tile sign-off, run tile-05 |
-| top setup and hold | slack at least 0 | -13.9 ps setup, +7.4 ps hold at global route | run top-06 |
+| top setup and hold | slack at least 0 | -111.6 ps setup at SS, -4.7 ps hold at SS, -2.0 ps at FF (flat with the tiles: -133.9 and -5.2) | run top-06 |
 | tile routing | no violation | 0 markers, 0 overflow | tile sign-off, run tile-05 |
-| top routing | no violation | 3,208 markers after three detailed passes, still running | run top-06 |
-| SLVT share | at most 28% | tile 20.2%, top's own 2.7% | runs tile-05, top-06 |
+| top routing | no violation | 2 markers (M4 spacing between stacked SRAMs), 0 overflow | run top-06 |
+| SLVT share | at most 28% | tile 20.2%, top's own 3.6%, whole block 18.4% | runs tile-05, top-06 |
 | bit-slice registers on their sites | within one row, in bit order | 1,252 of 1,252 on the routed tile | run tile-05 |
-| static IR drop | 1.0% tile, 2.0% top | tile within 1.0% (sign-off); top not run | tile sign-off |
+| static IR drop | 1.0% tile, 2.0% top | tile within 1.0% (sign-off); top in its sign-off run | tile sign-off |
 | sign-off | SIGNOFF PASS at both levels | tile OPEN (setup -0.7 ps), top not run whole | tile sign-off, commit f314580 |
 
 ## Closed and open
@@ -68,11 +70,14 @@ Open, each listed in `signoff/pending`:
   routed database gives +7.4 ps with no cell moved; it is not yet part of the
   flow, because every top stage reads the tile's views and would have to run
   again.
-* The top has not reached GDS. Its detailed routing converges slowly in the
-  spine, on M2 to M4 (3,208 markers after three passes, run top-06), and the
-  builder's H-tree spreads the top's register clock over 317 ps. So `signoff
-  run` of the top, flat timing and the scan simulation on the routed top, and
-  the top's IR analysis have not run on a final database.
+* The top does not close. Detailed routing left two markers, where stacked
+  SRAMs abut, so make stops at the route stage; the final database, GDS and
+  views of run top-06 were made by running `flow/top/finish.tcl` and
+  `flow/top/views.tcl` by hand on the router's output. After extraction the
+  top misses setup by 111.6 ps at SS (flat with the tiles, 133.9 ps) and hold
+  by a few picoseconds, because detailed routes in the crowded spine run far
+  longer than their global estimates, and the builder's H-tree spreads the
+  top's register clock over 313 ps. The remedies are in `runs/README.rst`.
 * Cell counts are above the estimates. The tile is 36,453 cells at the
   smallest accepted table depth, because the multipliers, the 1,008-bit delay
   line that aligns sine and cosine with the residual, and the synchronous
