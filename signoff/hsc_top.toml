@@ -62,3 +62,39 @@ reason = "scan chains are stitched after global placement"
 [[goal]]
 figure = "die_area_um2"
 max = 87494.0
+
+# AHB-Lite inputs that single-word transfers do not need
+[[allow]]
+what = "unread_input"
+names = ["ahb_hburst", "ahb_hprot", "ahb_htrans[0]"]
+reason = "each transfer is answered on its own, so burst type, protection and SEQ against NONSEQ change no response (interface, AHB-Lite port)"
+
+# Crossings between clk and hclk, and the reset pins
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ctrl.u_ahb.request", "u_ctrl.u_ahb.u_reset_status_sync.stage_last", "u_ctrl.u_bus.acknowledge", "u_ctrl.u_bus.event_toggle", "u_ctrl.u_bus.reset_status"]
+reason = "request, acknowledge, reset status and event toggles each enter a two-stage synchronizer of the other domain (specification, Clocks and resets)"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_reset_sync.u_sync.stage_first"]
+modes = ["func"]
+reason = "asynchronous reset pin into the clk domain's synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["hresetn"]
+to = ["u_ctrl.u_hreset_sync.u_sync.stage_first"]
+modes = ["func"]
+reason = "asynchronous reset pin into the hclk domain's synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ctrl.u_ahb.held_address", "u_ctrl.u_ahb.held_write", "u_ctrl.u_ahb.held_write_data"]
+reason = "held stable while the request is high; the clk side loads them only after its synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ctrl.u_bus.response_data", "u_ctrl.u_bus.response_error"]
+reason = "held while the acknowledge is high; the hclk side loads them only after its synchronized acknowledge"

@@ -24,11 +24,14 @@ write_verilog [file join $out_dir final.v]
 
 # Stream the layout with the cell and tile layouts
 # The SRAM views of the platform have no layout, so their cells stay empty.
+# Every LEF path is absolute, since KLayout counts relative ones from the
+# DEF's folder, and without the tile's size it placed the mirrored north
+# row 86.4 um too low.
 set handle [open $platform_dir/KLayout/asap7.lyt]
 set technology [read $handle]
 close $handle
 set lef_files [join [lmap lef [concat [list $tech_lef] $cell_lefs $sram_lefs [list $::env(HSC_TILE_LEF)]] \
-  {string cat <lef-files> $lef </lef-files>}] ""]
+  {string cat <lef-files> [file normalize $lef] </lef-files>}] ""]
 regsub {<lef-files>.*?</lef-files>} $technology $lef_files technology
 set lyt [file join $out_dir klayout.lyt]
 set handle [open $lyt w]
