@@ -190,14 +190,27 @@ $(TILE_DIR)/5_route.odb: $(TILE_STAMPS)/route
 	  $(RUN_STAGE) route $(TILE_LOGS)/9_route.log $(OPENROAD) -no_init -exit flow/tile/route.tcl
 	@grep -E "GRT-0096|^Total|DRT-0199|Router violations|slvt_pct" $(TILE_LOGS)/9_route.log | tail -n 8
 
+# Timing ECO on the routed database, threshold swaps only
+.PHONY: tile-eco
+tile-eco: $(TILE_DIR)/5_1_eco.odb
+
+$(TILE_STAMPS)/eco: FORCE $(TILE_DIR)/5_route.odb
+	@$(STAMP) $@ $(TILE_DIR)/5_route.odb flow/tile/eco.tcl $(COMMON_TCL) $(TILE_SDC) -- \
+	  "threads=$(THREADS)" "openroad=$(OPENROAD_VERSION)"
+
+$(TILE_DIR)/5_1_eco.odb: $(TILE_STAMPS)/eco
+	@$(TILE_ENV) HSC_IN=$(TILE_DIR)/5_route.odb HSC_OUT=$@ \
+	  $(RUN_STAGE) eco $(TILE_LOGS)/9a_eco.log $(OPENROAD) -no_init -exit flow/tile/eco.tcl
+	@grep -E "^ECO|worst slack" $(TILE_LOGS)/9a_eco.log
+
 # Final database, GDS, parasitics and sign-off timing, then the checks
-$(TILE_STAMPS)/final: FORCE $(TILE_DIR)/5_route.odb
-	@$(STAMP) $@ $(TILE_DIR)/5_route.odb flow/tile/finish.tcl $(COMMON_TCL) $(TILE_SDC) scripts/utilization.tcl \
+$(TILE_STAMPS)/final: FORCE $(TILE_DIR)/5_1_eco.odb
+	@$(STAMP) $@ $(TILE_DIR)/5_1_eco.odb flow/tile/finish.tcl $(COMMON_TCL) $(TILE_SDC) scripts/utilization.tcl \
 	  scripts/bitslice_check.tcl scripts/bitslice_place.tcl scripts/scan_check.tcl scripts/scan_util.tcl -- \
 	  "threads=$(THREADS)" "openroad=$(OPENROAD_VERSION)" "klayout=$(shell klayout -v)"
 
 $(TILE_DIR)/final.odb: $(TILE_STAMPS)/final
-	@$(TILE_ENV) HSC_IN=$(TILE_DIR)/5_route.odb HSC_OUT=$@ HSC_GDS=$(TILE_DIR)/final.gds \
+	@$(TILE_ENV) HSC_IN=$(TILE_DIR)/5_1_eco.odb HSC_OUT=$@ HSC_GDS=$(TILE_DIR)/final.gds \
 	  $(RUN_STAGE) final $(TILE_LOGS)/10_final.log $(OPENROAD) -no_init -exit flow/tile/finish.tcl
 	@HSC_IN=$@ $(RUN_STAGE) bitslice-check-final $(TILE_LOGS)/11_bitslice_check_final.log \
 	  $(OPENROAD) -no_init -exit scripts/bitslice_check.tcl \

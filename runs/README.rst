@@ -94,6 +94,18 @@ overflow and DRC are not measured before routing.
      - 40,270
      - 4,732
      - 62.8% after repair
+   * - tile-06
+     - ECO stage of this landing
+     - tile-05 with the threshold-swap ECO
+     - routed, GDS and views
+     - +7.4
+     - 0
+     - +11.6 (FF)
+     - 0
+     - 0
+     - 40,270
+     - 4,732
+     - 62.8% after repair
    * - top-00
      - 7d7dded
      - top, tiles as macros
@@ -415,6 +427,26 @@ spine instead of the builder's H-tree, whose register tree spreads over
 313 ps; fewer cells per spine row, or a wider spine, so that detailed routes
 follow their global routes; and the register bus's read path pipelined or
 placed at the west end.
+
+tile-06: threshold-swap ECO on the routed tile
+----------------------------------------------
+
+The last 0.7 ps of the tile was fixed on its routed database by
+``flow/tile/eco.tcl``, a stage between routing and the final layout. It
+times the tile with extracted parasitics and swaps the LVT cells of the worst
+data path to SLVT, which share footprints and pins, so no cell moves and no
+wire changes. Two cells were swapped::
+
+   ECO: _49494_ BUFx6f_ASAP7_75t_L to BUFx6f_ASAP7_75t_SL
+   ECO: coef_im_q\[0\] SDFHx4_ASAP7_75t_L to SDFHx4_ASAP7_75t_SL
+   slow   setup_wns 7.4  setup_tns 0.0  hold_wns 27.4
+   fast   setup_wns 158.4  setup_tns 0.0  hold_wns 11.6
+
+Two earlier ways failed. ``repair_timing`` with resizing and incremental
+routing left the router with 946,604 markers in its first pass, whether the
+refill used decap cells (whose M1 shapes short to the kept wiring) or plain
+fill only. ``repair_timing -sequence vt_swap`` crashed (signal 11). The top
+of run top-06 was built on the tile's views from before the ECO.
 
 Not checked yet
 ---------------
