@@ -445,8 +445,12 @@ wire changes. Two cells were swapped::
 Two earlier ways failed. ``repair_timing`` with resizing and incremental
 routing left the router with 946,604 markers in its first pass, whether the
 refill used decap cells (whose M1 shapes short to the kept wiring) or plain
-fill only. ``repair_timing -sequence vt_swap`` crashed (signal 11). The top
-of run top-06 was built on the tile's views from before the ECO.
+fill only. ``repair_timing -sequence vt_swap`` crashed (signal 11). The
+first version of the stage wrote the session's database after extraction,
+which drops the router's patches, and sign-off then found 3,900 routing
+markers (corner spacing on M2 to M5) that the routed database did not have.
+The stage now applies its swaps to a fresh copy of the routed database. The
+top of run top-06 was built on the tile's views from before the ECO.
 
 Not checked yet
 ---------------

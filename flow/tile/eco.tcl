@@ -21,7 +21,7 @@ report_worst_slack -min -digits 1
 # Note every cell's place before the ECO
 set before {}
 foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [$inst getLocation] [$inst getOrient] [[$inst getMaster] getWidth]]
+  dict set before [$inst getName] [list [$inst getLocation] [$inst getOrient] [[$inst getMaster] getWidth] [[$inst getMaster] getName]]
 }
 
 # Swap the worst path's LVT cells to SLVT until setup is met
@@ -67,17 +67,36 @@ for {set round 0} {$round < 20 && [worst_slack -max] < $margin} {incr round} {
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
-# Check that the layout is unchanged
-set swapped 0
+# Check that the layout is unchanged, and list the swaps
+set swaps {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {![dict exists $before $name]} {
     error "the ECO added $name"
   }
-  lassign [dict get $before $name] location orient width
+  lassign [dict get $before $name] location orient width master
   if {[$inst getLocation] ne $location || [$inst getOrient] ne $orient || [[$inst getMaster] getWidth] != $width} {
     error "the ECO moved or resized $name"
   }
+  if {[[$inst getMaster] getName] ne $master} {
+    dict set swaps $name [[$inst getMaster] getName]
+  }
 }
-puts "ECO: [dict size $before] cells, none moved"
-write_stage $::env(HSC_OUT)
+puts "ECO: [dict size $before] cells, none moved, [dict size $swaps] swapped"
+
+# Apply the swaps to a fresh copy of the routed database
+# Extraction drops the router's patches from the session's wires, so the
+# session's own database must not be written.
+set routed [odb::dbDatabase_create]
+odb::read_db $routed $::env(HSC_IN)
+set routed_block [[$routed getChip] getBlock]
+dict for {name master} $swaps {
+  set inst [$routed_block findInst $name]
+  set target [$routed findMaster $master]
+  if {$inst eq "NULL" || $target eq "NULL"} {
+    error "cannot apply the swap of $name to $master"
+  }
+  $inst swapMaster $target
+}
+odb::write_db $routed $::env(HSC_OUT).partial
+file rename -force $::env(HSC_OUT).partial $::env(HSC_OUT)
