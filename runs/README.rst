@@ -449,8 +449,13 @@ fill only. ``repair_timing -sequence vt_swap`` crashed (signal 11). The
 first version of the stage wrote the session's database after extraction,
 which drops the router's patches, and sign-off then found 3,900 routing
 markers (corner spacing on M2 to M5) that the routed database did not have.
-The stage now applies its swaps to a fresh copy of the routed database. The
-top of run top-06 was built on the tile's views from before the ECO.
+The stage now applies its swaps to a fresh copy of the routed database, and
+``signoff run signoff/hsc_tile.toml`` on the result gives::
+
+   SIGNOFF PASS hsc_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+   setup_slack_ns=0.007363 hold_slack_ns=0.011703 power_mw=25.506
+
+The top of run top-06 was built on the tile's views from before the ECO.
 
 Not checked yet
 ---------------

@@ -10,8 +10,25 @@ hsc_tile,excepted_endpoints,0
 hsc_tile,exceptions,2
 hsc_tile,hold_slack_ns,0.011703
 hsc_tile,period_ns,0.88889
-hsc_tile,power_mw,25.5052
-hsc_tile,setup_slack_ns,-0.000725
+hsc_tile,power_mw,25.5061
+hsc_tile,setup_slack_ns,0.007363
 hsc_tile,synth_cells,36453
 hsc_tile,timed_endpoints,9680
 hsc_tile,wire_length_um,170165
+hsc_top,bench_fft_cycles,5836
+hsc_top,bench_latency_cycles,4
+hsc_top,bench_lms_loop_cycles,12
+hsc_top,bench_samples_per_cycle,4
+hsc_top,cell_area_um2,5217.13
+hsc_top,core_area_um2,85869
+hsc_top,die_area_um2,87494
+hsc_top,excepted_endpoints,348
+hsc_top,exceptions,38
+hsc_top,hold_slack_ns,-0.004726
+hsc_top,max_delays_ns,13.3889
+hsc_top,period_ns,0.88889
+hsc_top,power_mw,256.484
+hsc_top,setup_slack_ns,-0.111625
+hsc_top,synth_cells,33286
+hsc_top,timed_endpoints,18530
+hsc_top,wire_length_um,523355

@@ -12,7 +12,7 @@ AHB-Lite port on a 400 MHz fabric clock.
 ![Routed top level](runs/top_route.png)
 
 The design is **not signed off**. The tile is hardened to GDS, LEF and
-Liberty and its `signoff run` is open on 0.7 ps of setup. The top is routed
+Liberty and its `signoff run` gives SIGNOFF PASS (run tile-06). The top is routed
 with two markers left and misses setup by about 110 ps after extraction, and
 its GDS was streamed by hand from the router's database (run top-06). What
 still fails is listed in `signoff/pending` and below. The RTL is frozen from
@@ -39,15 +39,15 @@ specification's uncertainty, on extracted parasitics after routing.
 | tile utilization at start | 58% | 57.7% | run tile-05 |
 | top utilization at start | 52% | 50.3% | run top-06 |
 | top aspect ratio | about 2 to 1 | 430.9 x 203.0 um, 2.12 to 1 | run top-06 |
-| tile setup at SS, 888.89 ps | slack at least 0 | -0.7 ps (one output port), +7.4 ps on registers | tile sign-off, run tile-05 |
-| tile hold at SS and FF | slack at least 0 | +11.7 ps | tile sign-off, run tile-05 |
-| top setup and hold | slack at least 0 | -111.6 ps setup at SS, -4.7 ps hold at SS, -2.0 ps at FF (flat with the tiles: -133.9 and -5.2) | run top-06 |
+| tile setup at SS, 888.89 ps | slack at least 0 | +7.4 ps after a two-cell threshold-swap ECO (-0.7 ps before it) | tile sign-off, run tile-06 |
+| tile hold at SS and FF | slack at least 0 | +11.6 ps | tile sign-off, run tile-06 |
+| top setup and hold | slack at least 0 | -111.6 ps setup at SS (189 of 9,156 endpoints), -4.7 ps hold at SS, -2.0 ps at FF; flat with the tiles -133.9 and -5.2 ps | top sign-off, run top-06 |
 | tile routing | no violation | 0 markers, 0 overflow | tile sign-off, run tile-05 |
 | top routing | no violation | 2 markers (M4 spacing between stacked SRAMs), 0 overflow | run top-06 |
 | SLVT share | at most 28% | tile 20.2%, top's own 3.6%, whole block 18.4% | runs tile-05, top-06 |
 | bit-slice registers on their sites | within one row, in bit order | 1,252 of 1,252 on the routed tile | run tile-05 |
-| static IR drop | 1.0% tile, 2.0% top | tile within 1.0% (sign-off); top in its sign-off run | tile sign-off |
-| sign-off | SIGNOFF PASS at both levels | tile OPEN (setup -0.7 ps), top not run whole | tile sign-off, commit f314580 |
+| static IR drop | 1.0% tile, 2.0% top | tile within 1.0%; top 6.3% on VDD and 8.5% on VSS with bumps every 50 um | sign-off of each level |
+| sign-off | SIGNOFF PASS at both levels | tile **SIGNOFF PASS** (27 checks, run tile-06); top FAIL: run whole, open on routing (2 markers), IR, slack, clock skew and slew, electrical and levels, every other check passes | sign-off runs of this landing, figures in `runs/signoff.csv` |
 
 ## Closed and open
 
@@ -55,29 +55,31 @@ Closed: specification, interface and review table (R1 to R17); the
 bit-exact reference model with its own self-test; the full RTL, frozen from
 commit 1e0902b; the self-checking testbench with twelve runs, which catches
 the mutants that sign-off draws at both levels; the hardened tile from RTL to
-GDS, LEF and Liberty at SS and FF, with its own sign-off run whole (26 checks
-pass, among them DRC, LVS, IR, equivalence, crossings, gate-level simulation
-and power); the bit-slice rule on the routed tile; the top through placement
-and clock tree within the setup bar; the project's own checks (scan shift
+GDS, LEF and Liberty at SS, FF and TT, with a threshold-swap ECO stage and its
+own sign-off run giving SIGNOFF PASS (27 checks, among them DRC, LVS, IR,
+equivalence, crossings, gate-level simulation, power and mutants); the bit-slice rule on the routed tile; the top through placement
+and clock tree within the setup bar, routed to GDS and signed off whole,
+however dirty; the project's own checks (scan shift
 through every chain, four-state reset simulation, flat timing with the clock
 arrival across the tile ports, SLVT share, floorplan and scan targets), each
 seen to fail once on a broken input; `make signoff`; CI with coverage.
 
 Open, each listed in `signoff/pending`:
 
-* The tile misses setup by 0.7 ps on one output port (`coef_im[0]`, 444 ps
-  budget). A trial ECO that swaps the two LVT cells of that path to SLVT on the
-  routed database gives +7.4 ps with no cell moved; it is not yet part of the
-  flow, because every top stage reads the tile's views and would have to run
-  again.
-* The top does not close. Detailed routing left two markers, where stacked
-  SRAMs abut, so make stops at the route stage; the final database, GDS and
-  views of run top-06 were made by running `flow/top/finish.tcl` and
-  `flow/top/views.tcl` by hand on the router's output. After extraction the
-  top misses setup by 111.6 ps at SS (flat with the tiles, 133.9 ps) and hold
-  by a few picoseconds, because detailed routes in the crowded spine run far
-  longer than their global estimates, and the builder's H-tree spreads the
-  top's register clock over 313 ps. The remedies are in `runs/README.rst`.
+* The top does not close. Its `signoff run` ran whole on run top-06 and
+  fails on routing (two M4 markers where stacked SRAMs abut), setup
+  (-111.6 ps at SS) and hold (-4.7 ps), 315 slew and 4 capacitance
+  violations, the clock (44 pins over the 60 ps slew at TT, 3 of 126 port
+  registers beyond 44 ps of the mean arrival) and static IR (6.3% on VDD and
+  8.5% on VSS against 2.0%). Everything else passes, DRC, LVS, equivalence,
+  crossings, gate-level simulation and mutants among it. Detailed routes in
+  the crowded spine run far longer than their global estimates, the
+  builder's H-tree spreads the top's register clock over 313 ps, and the M8
+  and M9 mesh is too thin for bumps 50 um apart. Because of the two markers
+  make stops at the route stage, and the final database, GDS and views of
+  top-06 were made by running `flow/top/finish.tcl` and `flow/top/views.tcl`
+  by hand on the router's output. The top was also built on the tile from
+  before its ECO. The next pass is in `runs/README.rst`.
 * Cell counts are above the estimates. The tile is 36,453 cells at the
   smallest accepted table depth, because the multipliers, the 1,008-bit delay
   line that aligns sine and cosine with the residual, and the synchronous
