@@ -7,6 +7,10 @@ SHELL := /bin/bash
 
 # Tools and shared settings
 THREADS ?= 8
+# Each level's stages run at a pinned thread count, because placement and
+# routing repeat exactly only at one count. THREADS serves the checks.
+TILE_THREADS ?= 8
+TOP_THREADS ?= 12
 export FLOW_HOME ?= /opt/orfs/flow
 export TMPDIR := /tmp
 export QT_QPA_PLATFORM := offscreen
@@ -56,7 +60,7 @@ TILE_SDC := constraints/hsc_tile_func.sdc
 TILE_LOGS := $(TILE_DIR)/logs
 TILE_REPORTS := $(TILE_DIR)/reports
 TILE_STAMPS := $(TILE_DIR)/stamps
-TILE_ENV = THREADS=$(THREADS) HSC_TOP=$(TILE_TOP) HSC_REPORTS=$(TILE_REPORTS) HSC_SDC=$(TILE_SDC)
+TILE_ENV = THREADS=$(TILE_THREADS) HSC_TOP=$(TILE_TOP) HSC_REPORTS=$(TILE_REPORTS) HSC_SDC=$(TILE_SDC)
 
 .PHONY: tile tile-synth tile-floorplan tile-pdn tile-gpl tile-place clean-tile
 .PHONY: tile-bitslice-check tile-scan-check tile-bitslice-selftest
@@ -85,7 +89,7 @@ $(TILE_DIR)/synth.v: $(TILE_STAMPS)/synth
 $(TILE_STAMPS)/floorplan: FORCE $(TILE_DIR)/synth.v
 	@$(STAMP) $@ $(TILE_DIR)/synth.v flow/tile/floorplan.tcl $(COMMON_TCL) $(TILE_SDC) \
 	  scripts/scan_swap.tcl scripts/scan_util.tcl -- \
-	  "utilization=$(TILE_UTILIZATION)" "height=$(TILE_MIN_HEIGHT)" "threads=$(THREADS)" "openroad=$(OPENROAD_VERSION)"
+	  "utilization=$(TILE_UTILIZATION)" "height=$(TILE_MIN_HEIGHT)" "threads=$(TILE_THREADS)" "openroad=$(OPENROAD_VERSION)"
 
 $(TILE_DIR)/1_floorplan.odb: $(TILE_STAMPS)/floorplan
 	@$(TILE_ENV) HSC_NETLIST=$(TILE_DIR)/synth.v HSC_UTILIZATION=$(TILE_UTILIZATION) HSC_MIN_HEIGHT=$(TILE_MIN_HEIGHT) \
@@ -94,7 +98,7 @@ $(TILE_DIR)/1_floorplan.odb: $(TILE_STAMPS)/floorplan
 # Power grid
 $(TILE_STAMPS)/pdn: FORCE $(TILE_DIR)/1_floorplan.odb
 	@$(STAMP) $@ $(TILE_DIR)/1_floorplan.odb flow/tile/pdn.tcl $(COMMON_TCL) -- \
-	  "threads=$(THREADS)" "openroad=$(OPENROAD_VERSION)"
+	  "threads=$(TILE_THREADS)" "openroad=$(OPENROAD_VERSION)"
 
 $(TILE_DIR)/2_pdn.odb: $(TILE_STAMPS)/pdn
 	@$(TILE_ENV) HSC_IN=$(TILE_DIR)/1_floorplan.odb HSC_OUT=$@ \
@@ -104,7 +108,7 @@ $(TILE_DIR)/2_pdn.odb: $(TILE_STAMPS)/pdn
 $(TILE_STAMPS)/gpl: FORCE $(TILE_DIR)/2_pdn.odb
 	@$(STAMP) $@ $(TILE_DIR)/2_pdn.odb flow/tile/global_place.tcl $(COMMON_TCL) $(TILE_SDC) \
 	  scripts/bitslice_place.tcl scripts/scan_stitch.tcl scripts/scan_util.tcl scripts/utilization.tcl -- \
-	  "density=$(TILE_DENSITY)" "threads=$(THREADS)" "openroad=$(OPENROAD_VERSION)"
+	  "density=$(TILE_DENSITY)" "threads=$(TILE_THREADS)" "openroad=$(OPENROAD_VERSION)"
 
 $(TILE_DIR)/3_1_gpl.odb: $(TILE_STAMPS)/gpl
 	@$(TILE_ENV) HSC_IN=$(TILE_DIR)/2_pdn.odb HSC_DENSITY=$(TILE_DENSITY) HSC_OUT=$@ \
@@ -113,7 +117,7 @@ $(TILE_DIR)/3_1_gpl.odb: $(TILE_STAMPS)/gpl
 # Repair, detailed placement and reports
 $(TILE_STAMPS)/place: FORCE $(TILE_DIR)/3_1_gpl.odb
 	@$(STAMP) $@ $(TILE_DIR)/3_1_gpl.odb flow/tile/place.tcl $(COMMON_TCL) $(TILE_SDC) scripts/utilization.tcl -- \
-	  "threads=$(THREADS)" "openroad=$(OPENROAD_VERSION)"
+	  "threads=$(TILE_THREADS)" "openroad=$(OPENROAD_VERSION)"
 
 $(TILE_DIR)/3_place.odb: $(TILE_STAMPS)/place
 	@$(TILE_ENV) HSC_IN=$(TILE_DIR)/3_1_gpl.odb HSC_OUT=$@ \
@@ -174,7 +178,7 @@ tile-views: $(TILE_DIR)/$(TILE).lef $(TILE_DIR)/$(TILE)_ss.lib $(TILE_DIR)/$(TIL
 $(TILE_STAMPS)/cts: FORCE $(TILE_DIR)/3_place.odb
 	@$(STAMP) $@ $(TILE_DIR)/3_place.odb flow/tile/cts.tcl $(COMMON_TCL) $(TILE_SDC) scripts/utilization.tcl \
 	  scripts/clock_gates.tcl -- \
-	  "threads=$(THREADS)" "openroad=$(OPENROAD_VERSION)"
+	  "threads=$(TILE_THREADS)" "openroad=$(OPENROAD_VERSION)"
 
 $(TILE_DIR)/4_cts.odb: $(TILE_STAMPS)/cts
 	@$(TILE_ENV) HSC_IN=$(TILE_DIR)/3_place.odb HSC_OUT=$@ \
@@ -183,7 +187,7 @@ $(TILE_DIR)/4_cts.odb: $(TILE_STAMPS)/cts
 # Global and detailed routing, fill
 $(TILE_STAMPS)/route: FORCE $(TILE_DIR)/4_cts.odb
 	@$(STAMP) $@ $(TILE_DIR)/4_cts.odb flow/tile/route.tcl $(COMMON_TCL) $(TILE_SDC) scripts/utilization.tcl -- \
-	  "threads=$(THREADS)" "openroad=$(OPENROAD_VERSION)"
+	  "threads=$(TILE_THREADS)" "openroad=$(OPENROAD_VERSION)"
 
 $(TILE_DIR)/5_route.odb: $(TILE_STAMPS)/route
 	@$(TILE_ENV) HSC_IN=$(TILE_DIR)/4_cts.odb HSC_OUT=$@ \
@@ -195,8 +199,8 @@ $(TILE_DIR)/5_route.odb: $(TILE_STAMPS)/route
 tile-eco: $(TILE_DIR)/5_1_eco.odb
 
 $(TILE_STAMPS)/eco: FORCE $(TILE_DIR)/5_route.odb
-	@$(STAMP) $@ $(TILE_DIR)/5_route.odb flow/tile/eco.tcl $(COMMON_TCL) $(TILE_SDC) -- \
-	  "threads=$(THREADS)" "openroad=$(OPENROAD_VERSION)"
+	@$(STAMP) $@ $(TILE_DIR)/5_route.odb flow/tile/eco.tcl scripts/vt_swap.tcl $(COMMON_TCL) $(TILE_SDC) -- \
+	  "threads=$(TILE_THREADS)" "openroad=$(OPENROAD_VERSION)"
 
 $(TILE_DIR)/5_1_eco.odb: $(TILE_STAMPS)/eco
 	@$(TILE_ENV) HSC_IN=$(TILE_DIR)/5_route.odb HSC_OUT=$@ \
@@ -207,7 +211,7 @@ $(TILE_DIR)/5_1_eco.odb: $(TILE_STAMPS)/eco
 $(TILE_STAMPS)/final: FORCE $(TILE_DIR)/5_1_eco.odb
 	@$(STAMP) $@ $(TILE_DIR)/5_1_eco.odb flow/tile/finish.tcl $(COMMON_TCL) $(TILE_SDC) scripts/utilization.tcl \
 	  scripts/bitslice_check.tcl scripts/bitslice_place.tcl scripts/scan_check.tcl scripts/scan_util.tcl -- \
-	  "threads=$(THREADS)" "openroad=$(OPENROAD_VERSION)" "klayout=$(shell klayout -v)"
+	  "threads=$(TILE_THREADS)" "openroad=$(OPENROAD_VERSION)" "klayout=$(shell klayout -v)"
 
 $(TILE_DIR)/final.odb: $(TILE_STAMPS)/final
 	@$(TILE_ENV) HSC_IN=$(TILE_DIR)/5_1_eco.odb HSC_OUT=$@ HSC_GDS=$(TILE_DIR)/final.gds \
@@ -224,9 +228,9 @@ $(TILE_DIR)/final.gds $(TILE_DIR)/final.v $(TILE_SPEF): $(TILE_DIR)/final.odb ;
 # Abstract and timing views, one corner a session
 $(TILE_STAMPS)/views: FORCE $(TILE_DIR)/final.odb
 	@$(STAMP) $@ $(TILE_DIR)/final.odb $(TILE_SPEF) flow/tile/views.tcl $(COMMON_TCL) $(TILE_VIEWS_SDC) -- \
-	  "threads=$(THREADS)" "openroad=$(OPENROAD_VERSION)"
+	  "threads=$(TILE_THREADS)" "openroad=$(OPENROAD_VERSION)"
 
-TILE_VIEWS_ENV = THREADS=$(THREADS) HSC_IN=$(TILE_DIR)/final.odb HSC_SPEF=$(TILE_SPEF) HSC_VIEWS_SDC=$(TILE_VIEWS_SDC)
+TILE_VIEWS_ENV = THREADS=$(TILE_THREADS) HSC_IN=$(TILE_DIR)/final.odb HSC_SPEF=$(TILE_SPEF) HSC_VIEWS_SDC=$(TILE_VIEWS_SDC)
 
 $(TILE_DIR)/$(TILE).lef: $(TILE_STAMPS)/views
 	@$(TILE_VIEWS_ENV) HSC_CORNER=slow HSC_LEF=$@ \

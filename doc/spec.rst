@@ -486,6 +486,12 @@ the builder:
   whose arrival plus the gate's own branch delay comes nearest the registers'
   mean arrival at the slow corner. The builder treats gates as macro sinks and
   does not balance their branches against the register tree.
+* At the top, a gate whose registers still arrive more than 20 ps from the
+  free-running registers' mean is tried on the twelve tree nets, at any
+  distance, whose arrival comes nearest its target, and stays on the one that
+  brings its registers' mean nearest, with the wire to it timed. The FFT's
+  gate, with 1,039 registers under a branch about 195 ps deep, needs this.
+  Long clock wires are then buffered.
 * At the top the tiles stay on the tree as macro sinks. Their timing views
   carry the tiles' internal insertion delay, so the builder clocks each tile
   pin early by that delay, and the tiles' registers line up with the top's.
@@ -586,7 +592,9 @@ route after the clock tree ends without overflow, with 12% of each layer's
 tracks held back for detailed routing (run top-06).
 
 The subtract registers are placed by script in the middle rows of the spine
-at the centre, and the input and output registers beside their pins.
+at the centre, and the input and output registers beside their pins. The two
+SRAMs stacked beside each tile row stand 0.96 um apart, because the lowest
+pin of the upper one needs room for its wire's end.
 
 Power and IR drop
 -----------------
@@ -599,3 +607,12 @@ feeds each rail at points on the M9 straps every 50 um in each direction, which
 model the chip's bump array, and draws each tile's power from the tile's own
 sign-off run under the sustained workload at its M6 supply pins, with 3 mW for
 each SRAM.
+
+The top's M7 straps run in pairs every 5.4 um, so that each of the tiles' M6
+pins is reached every 5.4 um. The M8 and M9 mesh is made of 1.6 um straps,
+one pair every 5.28 um, which covers about 60% of each layer. Both layers
+are resistive enough that each bump's current must spread over many straps.
+With one pair every 21.6 um the top dropped 6.3% on VDD and 8.5% on VSS (run
+top-06).
+Straps stay at 1.6 um because wider ones need two cuts and the deck allows at
+most 2 um.

@@ -116,6 +116,91 @@ report_worst_slack -min -digits 1
 align_clock_gates $block $root $clock_buffers
 detailed_placement
 estimate_parasitics -placement
+
+# Retap the gates whose registers still land off the free-running mean
+# The alignment looks for a tap within 80 um only. The FFT gate's branch is
+# about 195 ps deep under 1,039 registers, no tap that early lay that near,
+# and its registers came about 165 ps after the rest (a trial of this
+# stage). Such a gate tries the twelve tree nets, at any distance, whose
+# arrival comes nearest its target, and keeps the one that brings its
+# registers' mean nearest the free-running mean, wire included.
+proc plain_name {name} {
+  return [string map {\\ ""} $name]
+}
+proc mean_arrival {names} {
+  set times [lmap name $names {clock_arrival_ps $name/CLK}]
+  return [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+}
+
+# Time the tree again after a gate changed its tap
+# Clock arrivals behind a reconnected gate are unknown until the timing is
+# updated, which worst_slack forces.
+proc retime_tree {} {
+  estimate_parasitics -placement
+  worst_slack -max
+}
+set gated {}
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    set registers [branch_registers [[$inst findITerm GCLK] getNet]]
+    dict set gated $inst $registers
+  }
+}
+set behind {}
+dict for {inst registers} $gated {
+  foreach name $registers {
+    dict set behind [plain_name $name] 1
+  }
+}
+set free_times {}
+dict for {pin corners} [dict get [::clock_arrival::latencies] clk] {
+  if {![dict exists $behind [plain_name [get_full_name [$pin instance]]]]} {
+    lappend free_times [expr {[dict get $corners slow] * 1e12}]
+  }
+}
+set free_mean [expr {[tcl::mathop::+ {*}$free_times] / [llength $free_times]}]
+puts [format "Clock gates: %d free-running registers, mean arrival %.1f ps" [llength $free_times] $free_mean]
+set taps {}
+foreach net [$block getNets] {
+  set driver [$net getFirstOutput]
+  if {[$net getSigType] ne "CLOCK" || $driver eq "NULL"} {
+    continue
+  }
+  if {[[[$driver getInst] getMaster] getName] in $clock_buffers && [on_free_clock $net $root]} {
+    lappend taps [list $net [clock_arrival_ps "[[$driver getInst] getName]/[[$driver getMTerm] getName]"]]
+  }
+}
+dict for {inst registers} $gated {
+  set error [expr {[mean_arrival $registers] - $free_mean}]
+  if {abs($error) <= 20.0} {
+    continue
+  }
+  set clock_pin [$inst findITerm CLK]
+  set branch [expr {[mean_arrival $registers] - [clock_arrival_ps "[$inst getName]/CLK"]}]
+  set target [expr {$free_mean - $branch}]
+  set ranked [lsort -real -index 1 [lmap tap $taps {list [lindex $tap 0] [expr {abs([lindex $tap 1] - $target)}]}]]
+  set best [$clock_pin getNet]
+  set best_error $error
+  foreach candidate [lrange $ranked 0 11] {
+    set net [lindex $candidate 0]
+    $clock_pin disconnect
+    $clock_pin connect $net
+    retime_tree
+    set trial [expr {[mean_arrival $registers] - $free_mean}]
+    if {abs($trial) < abs($best_error)} {
+      set best $net
+      set best_error $trial
+    }
+  }
+  $clock_pin disconnect
+  $clock_pin connect $best
+  retime_tree
+  puts [format "Clock gates: %s retapped on %s, registers %.1f ps off the mean, %.1f before" \
+    [$inst getName] [$best getName] $best_error $error]
+}
+repair_clock_nets
+detailed_placement
+estimate_parasitics -placement
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_checks -path_delay max -scenes slow -fields {fanout capacitance slew} -digits 1
@@ -152,6 +237,12 @@ report_checks -path_delay max -scenes slow -fields {fanout capacitance slew} -di
 report_checks -path_delay min -scenes fast -group_path_count 10 -format end -digits 1 >> $timing
 report_checks -path_delay min -scenes fast -fields {fanout capacitance slew} -digits 1 >> $timing
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $timing
+
+# List clock pins over 90 ps at the slow corner
+# Sign-off bounds clock slew at 60 ps at the typical corner, which the flow
+# does not load. Slews at SS are longer, so 90 ps there is a screen only.
+set_max_transition 90 -clock_path [all_clocks]
+report_check_types -max_slew -violators > [file join $report_dir clock_slew_cts.txt]
 report_cts -out_file [file join $report_dir cts.txt]
 
 # Summarize the tree's latency at each register of both clocks

@@ -87,7 +87,11 @@ foreach inst $srams {
   set sram_width [expr {max($sram_width, [[$inst getMaster] getWidth] / double($dbu))}]
   set sram_height [expr {max($sram_height, [[$inst getMaster] getHeight] / double($dbu))}]
 }
-set sram_stack [expr {int(floor($tile_height / $sram_height))}]
+# Stacked SRAMs keep a gap between them, because with abutting macros the
+# lowest read_data pin of the upper one had no room for its wire's end (two
+# M4 spacing markers in run top-06).
+set sram_gap 0.96
+set sram_stack [expr {int(floor(($tile_height + $sram_gap) / ($sram_height + $sram_gap)))}]
 set sram_columns [expr {int(ceil([llength $srams] / (2.0 * $sram_stack)))}]
 set spine [expr {ceil($spine_width / $row_height - 1e-9) * $row_height}]
 set core_height [expr {2 * $tile_height + $spine}]
@@ -145,19 +149,20 @@ foreach inst $tiles index {0 1 2 3 4 5 6 7} {
 # origins sit on the M4 pitch up, so that their M4 pins meet M4 tracks, and
 # on the site grid across.
 proc column_slots {x} {
-  global core_y0 core_y1 sram_stack sram_step_y sram_height
+  global core_y0 core_y1 sram_stack sram_step_y sram_height sram_gap
   set south {}
   set y $core_y0
   for {set level 0} {$level < $sram_stack} {incr level} {
     set y [expr {ceil($y / $sram_step_y - 1e-9) * $sram_step_y}]
     lappend south [list $x $y]
-    set y [expr {$y + $sram_height}]
+    set y [expr {$y + $sram_height + $sram_gap}]
   }
   set north {}
   set y $core_y1
   for {set level 0} {$level < $sram_stack} {incr level} {
     set y [expr {floor(($y - $sram_height) / $sram_step_y + 1e-9) * $sram_step_y}]
     lappend north [list $x $y]
+    set y [expr {$y - $sram_gap}]
   }
   return [list $south $north]
 }

@@ -25,12 +25,15 @@ add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offse
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 
 # Upper straps and mesh
-# M7 straps run over the tiles and land on their M6 supply pins. M8 and M9
-# form the mesh that the bumps feed. Wide M8 and M9 need 1 um to a parallel
-# neighbour, and 1.6 um stays below the width that asks for two cuts.
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 10.8 -offset 2.7
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 5.4
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 5.4
+# M7 straps run over the tiles and land on their M6 supply pins, one pair
+# every M6 pitch. M8 and M9 form the mesh that the bumps feed. With one pair
+# every 21.6 um, each bump fed a single 1.6 um M9 strap and the top dropped
+# 6.3% on VDD and 8.5% on VSS (run top-06), so the mesh now covers about 60%
+# of both layers. Wide M8 and M9 need 1 um to a parallel neighbour, and
+# 1.6 um stays below the width that asks for two cuts and the 2 um maximum.
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 5.4 -offset 2.7
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.04 -pitch 5.28 -offset 2.64
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.04 -pitch 5.28 -offset 2.64
 
 # Vias
 # V6 and V7 cuts need 45 nm between them and V8 cuts 57 nm, more than

@@ -27,9 +27,13 @@ report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
 # Repair with the routes' parasitics
-repair_design
-repair_timing -setup -repair_tns 100
-repair_timing -hold -hold_margin 10 -repair_tns 100
+# The routed top read about 100 ps worse in setup, 15 ps worse in hold and
+# had 315 slew misses against this estimate (run top-06), since detailed
+# routes in the spine detour around its crowded rows. Repair here keeps
+# margins for that, and the ECO stage takes what is left of setup.
+repair_design -slew_margin 20 -cap_margin 20
+repair_timing -setup -setup_margin 40 -repair_tns 100
+repair_timing -hold -hold_margin 20 -repair_tns 100
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file [file join $report_dir congestion_route_repair.rpt]

@@ -64,10 +64,24 @@ proc serpentine {entries start_y} {
 }
 
 # Keep a synchronizer's first stage off the end of a chain
+# The last flop also drives a scan output, so sign-off holds its clock
+# arrival within 5% of the period of the registers' mean. Gated branches
+# land furthest from that mean (an FFT flop 62 ps late in run top-06), so the
+# free-running flop nearest the end is moved to the end.
 proc safe_tail {ordered} {
   set tail [lindex $ordered end]
   if {[string match *stage_first* [$tail getName]]} {
     set ordered [linsert [lrange $ordered 0 end-1] 0 $tail]
+  }
+  for {set index [expr {[llength $ordered] - 1}]} {$index >= 0} {incr index -1} {
+    set inst [lindex $ordered $index]
+    set driver [net_driver [[$inst findITerm CLK] getNet]]
+    if {[string match *stage_first* [$inst getName]]} {
+      continue
+    }
+    if {$driver eq "NULL" || ![string match ICG* [[[$driver getInst] getMaster] getName]]} {
+      return [concat [lreplace $ordered $index $index] [list $inst]]
+    }
   }
   return $ordered
 }

@@ -36,7 +36,7 @@ TOP_LOGS := $(TOP_DIR)/logs
 TOP_REPORTS := $(TOP_DIR)/reports
 TOP_STAMPS := $(TOP_DIR)/stamps
 TOP_TCL := flow/top/settings.tcl $(COMMON_TCL)
-TOP_ENV = THREADS=$(THREADS) HSC_TOP=$(TOP) HSC_REPORTS=$(TOP_REPORTS) HSC_SDC=$(TOP_SDC) \
+TOP_ENV = THREADS=$(TOP_THREADS) HSC_TOP=$(TOP) HSC_REPORTS=$(TOP_REPORTS) HSC_SDC=$(TOP_SDC) \
   HSC_TILE_LEF=$(TILE_LEF) HSC_TILE_LIB_DIR=$(TILE_LIB_DIR) HSC_TILE_ODB=$(TILE_AREA_ODB)
 
 .PHONY: top top-synth top-floorplan top-pdn top-gpl top-place floorplan-check clean-top
@@ -68,7 +68,7 @@ $(TOP_STAMPS)/floorplan: FORCE $(TOP_DIR)/synth.v
 	@test -f $(TILE_LEF) || { echo "no tile abstract at $(TILE_LEF): harden the tile or set TILE_LEF"; exit 1; }
 	@$(STAMP) $@ $(TOP_DIR)/synth.v $(TILE_VIEWS) flow/top/floorplan.tcl $(TOP_TCL) $(TOP_SDC) \
 	  scripts/scan_swap.tcl scripts/scan_util.tcl -- \
-	  "threads=$(THREADS)" "openroad=$(OPENROAD_VERSION)"
+	  "threads=$(TOP_THREADS)" "openroad=$(OPENROAD_VERSION)"
 
 $(TOP_DIR)/1_floorplan.odb: $(TOP_STAMPS)/floorplan
 	@$(TOP_ENV) HSC_NETLIST=$(TOP_DIR)/synth.v HSC_OUT=$@ \
@@ -77,7 +77,7 @@ $(TOP_DIR)/1_floorplan.odb: $(TOP_STAMPS)/floorplan
 # Power grid
 $(TOP_STAMPS)/pdn: FORCE $(TOP_DIR)/1_floorplan.odb
 	@$(STAMP) $@ $(TOP_DIR)/1_floorplan.odb flow/top/pdn.tcl $(TOP_TCL) -- \
-	  "threads=$(THREADS)" "openroad=$(OPENROAD_VERSION)"
+	  "threads=$(TOP_THREADS)" "openroad=$(OPENROAD_VERSION)"
 
 $(TOP_DIR)/2_pdn.odb: $(TOP_STAMPS)/pdn
 	@$(TOP_ENV) HSC_IN=$(TOP_DIR)/1_floorplan.odb HSC_OUT=$@ \
@@ -87,7 +87,7 @@ $(TOP_DIR)/2_pdn.odb: $(TOP_STAMPS)/pdn
 $(TOP_STAMPS)/gpl: FORCE $(TOP_DIR)/2_pdn.odb
 	@$(STAMP) $@ $(TOP_DIR)/2_pdn.odb $(TILE_VIEWS) flow/top/global_place.tcl flow/top/scan_stitch.tcl \
 	  scripts/scan_util.tcl $(TOP_TCL) $(TOP_SDC) -- \
-	  "threads=$(THREADS)" "openroad=$(OPENROAD_VERSION)"
+	  "threads=$(TOP_THREADS)" "openroad=$(OPENROAD_VERSION)"
 
 $(TOP_DIR)/3_1_gpl.odb: $(TOP_STAMPS)/gpl
 	@$(TOP_ENV) HSC_IN=$(TOP_DIR)/2_pdn.odb HSC_OUT=$@ \
@@ -96,7 +96,7 @@ $(TOP_DIR)/3_1_gpl.odb: $(TOP_STAMPS)/gpl
 # Repair, detailed placement, reports and picture
 $(TOP_STAMPS)/place: FORCE $(TOP_DIR)/3_1_gpl.odb
 	@$(STAMP) $@ $(TOP_DIR)/3_1_gpl.odb $(TILE_VIEWS) flow/top/place.tcl $(TOP_TCL) $(TOP_SDC) -- \
-	  "threads=$(THREADS)" "openroad=$(OPENROAD_VERSION)"
+	  "threads=$(TOP_THREADS)" "openroad=$(OPENROAD_VERSION)"
 
 $(TOP_DIR)/3_place.odb: $(TOP_STAMPS)/place
 	@$(TOP_ENV) HSC_IN=$(TOP_DIR)/3_1_gpl.odb HSC_OUT=$@ \
@@ -125,7 +125,7 @@ top-views: $(TOP_DIR)/$(TOP).lef $(TOP_DIR)/$(TOP)_ss.lib $(TOP_DIR)/$(TOP)_ff.l
 # Clock tree, repair at both corners
 $(TOP_STAMPS)/cts: FORCE $(TOP_DIR)/3_place.odb
 	@$(STAMP) $@ $(TOP_DIR)/3_place.odb $(TILE_VIEWS) flow/top/cts.tcl scripts/clock_gates.tcl $(TOP_TCL) $(TOP_SDC) -- \
-	  "threads=$(THREADS)" "openroad=$(OPENROAD_VERSION)"
+	  "threads=$(TOP_THREADS)" "openroad=$(OPENROAD_VERSION)"
 
 $(TOP_DIR)/4_cts.odb: $(TOP_STAMPS)/cts
 	@$(TOP_ENV) HSC_IN=$(TOP_DIR)/3_place.odb HSC_OUT=$@ \
@@ -134,20 +134,33 @@ $(TOP_DIR)/4_cts.odb: $(TOP_STAMPS)/cts
 # Global and detailed routing, fill
 $(TOP_STAMPS)/route: FORCE $(TOP_DIR)/4_cts.odb
 	@$(STAMP) $@ $(TOP_DIR)/4_cts.odb $(TILE_VIEWS) flow/top/route.tcl $(TOP_TCL) $(TOP_SDC) -- \
-	  "threads=$(THREADS)" "openroad=$(OPENROAD_VERSION)"
+	  "threads=$(TOP_THREADS)" "openroad=$(OPENROAD_VERSION)"
 
 $(TOP_DIR)/5_route.odb: $(TOP_STAMPS)/route
 	@$(TOP_ENV) HSC_IN=$(TOP_DIR)/4_cts.odb HSC_OUT=$@ \
 	  $(RUN_STAGE) route $(TOP_LOGS)/7_route.log $(OPENROAD) -no_init -exit flow/top/route.tcl
 	@grep -E "GRT-0096|^Total|DRT-0199|router_violations" $(TOP_LOGS)/7_route.log | tail -n 8
 
+# Timing ECO on the routed database, threshold swaps only
+.PHONY: top-eco
+top-eco: $(TOP_DIR)/5_1_eco.odb
+
+$(TOP_STAMPS)/eco: FORCE $(TOP_DIR)/5_route.odb
+	@$(STAMP) $@ $(TOP_DIR)/5_route.odb $(TILE_VIEWS) flow/top/eco.tcl scripts/vt_swap.tcl $(TOP_TCL) $(TOP_SDC) -- \
+	  "threads=$(TOP_THREADS)" "openroad=$(OPENROAD_VERSION)"
+
+$(TOP_DIR)/5_1_eco.odb: $(TOP_STAMPS)/eco
+	@$(TOP_ENV) HSC_IN=$(TOP_DIR)/5_route.odb HSC_OUT=$@ \
+	  $(RUN_STAGE) eco $(TOP_LOGS)/7a_eco.log $(OPENROAD) -no_init -exit flow/top/eco.tcl
+	@grep -E "^ECO: round|ECO: .* cells" $(TOP_LOGS)/7a_eco.log
+
 # Final database, GDS with the tiles, netlist and parasitics
-$(TOP_STAMPS)/final: FORCE $(TOP_DIR)/5_route.odb
-	@$(STAMP) $@ $(TOP_DIR)/5_route.odb $(TILE_VIEWS) $(TILE_GDS) flow/top/finish.tcl $(TOP_TCL) $(TOP_SDC) -- \
-	  "threads=$(THREADS)" "openroad=$(OPENROAD_VERSION)" "klayout=$(shell klayout -v)"
+$(TOP_STAMPS)/final: FORCE $(TOP_DIR)/5_1_eco.odb
+	@$(STAMP) $@ $(TOP_DIR)/5_1_eco.odb $(TILE_VIEWS) $(TILE_GDS) flow/top/finish.tcl $(TOP_TCL) $(TOP_SDC) -- \
+	  "threads=$(TOP_THREADS)" "openroad=$(OPENROAD_VERSION)" "klayout=$(shell klayout -v)"
 
 $(TOP_DIR)/final.odb: $(TOP_STAMPS)/final
-	@$(TOP_ENV) HSC_TILE_GDS=$(TILE_GDS) HSC_IN=$(TOP_DIR)/5_route.odb HSC_OUT=$@ HSC_GDS=$(TOP_DIR)/final.gds \
+	@$(TOP_ENV) HSC_TILE_GDS=$(TILE_GDS) HSC_IN=$(TOP_DIR)/5_1_eco.odb HSC_OUT=$@ HSC_GDS=$(TOP_DIR)/final.gds \
 	  $(RUN_STAGE) final $(TOP_LOGS)/8_final.log $(OPENROAD) -no_init -exit flow/top/finish.tcl
 
 $(TOP_DIR)/final.gds $(TOP_DIR)/final.v $(TOP_SPEF): $(TOP_DIR)/final.odb ;
@@ -155,7 +168,7 @@ $(TOP_DIR)/final.gds $(TOP_DIR)/final.v $(TOP_SPEF): $(TOP_DIR)/final.odb ;
 # Abstract and timing views, one corner a session
 $(TOP_STAMPS)/views: FORCE $(TOP_DIR)/final.odb
 	@$(STAMP) $@ $(TOP_DIR)/final.odb $(TOP_SPEF) $(TILE_VIEWS) flow/top/views.tcl $(TOP_TCL) $(TOP_VIEWS_SDC) -- \
-	  "threads=$(THREADS)" "openroad=$(OPENROAD_VERSION)"
+	  "threads=$(TOP_THREADS)" "openroad=$(OPENROAD_VERSION)"
 
 TOP_VIEWS_ENV = $(TOP_ENV) HSC_IN=$(TOP_DIR)/final.odb HSC_SPEF=$(TOP_SPEF) HSC_VIEWS_SDC=$(TOP_VIEWS_SDC)
 

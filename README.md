@@ -122,8 +122,10 @@ Each own check has a self-test that shows it failing on a broken input
 `make tile-bitslice-selftest`, and `HSC_SLVT_LIMIT=1` for the SLVT share).
 
 `build/` is where every result goes. Point it at a cache folder by hand if you
-want results to survive a fresh checkout. Run every target of one build with
-the same `THREADS`, since the thread count is part of each stage's inputs.
+want results to survive a fresh checkout. The tile's stages run on 8 threads
+and the top's on 12 (`TILE_THREADS`, `TOP_THREADS`), because placement and
+routing repeat exactly only at one thread count, and the count is part of
+each stage's inputs. `THREADS` sets the threads of the checks.
 
 ## Tools
 
