@@ -191,6 +191,30 @@ overflow and DRC are not measured before routing.
      - 33,286
      - 4,228
      - 50.3%
+   * - top-07
+     - 157e9b7
+     - top trial on the tile's early abstract, no tile timing views
+     - clock tree
+     - not judged
+     - not judged
+     - not judged
+     - not run
+     - not run
+     - 33,286
+     - 4,228
+     - 50.3%
+   * - top-08
+     - 157e9b7
+     - top on the tile of tile-06, rebuilt in this checkout
+     - global route repair, stopped in hold repair
+     - +4.8 (GRT)
+     - 0 (GRT)
+     - -39.2 (FF, GRT, before hold repair)
+     - 0
+     - not run
+     - 33,286
+     - 4,228
+     - 50.3%
 Cells and area are those of synthesis, buffers included. The top's figures are
 its own logic.
 
@@ -456,6 +480,80 @@ The stage now applies its swaps to a fresh copy of the routed database, and
    setup_slack_ns=0.007363 hold_slack_ns=0.011703 power_mw=25.506
 
 The top of run top-06 was built on the tile's views from before the ECO.
+
+top-07: a trial of the top's clock tree
+---------------------------------------
+
+While the tile was rebuilt, the top was taken to its clock tree on the
+tile's abstract from global placement (``TILE_LEF``), with no tile timing
+views, so its timing is not judged. It tried the floorplan with a 0.96 um
+gap between stacked SRAMs and the denser M7 to M9 grid (every cell and macro
+reached the pins), and it showed why the top's register clock spread so far.
+The gate alignment had moved the FFT's gate, whose 1,039 registers hang under
+a branch about 195 ps deep, to a tap 136 ps off its target, since no tap
+early enough lay within 80 um::
+
+   Clock gates: u_fft.u_gate.icg from clknet_leaf_1_clk to clknet_4_15_0_clk_regs, branch 194.5 ps, target 244.9 ps, off by 135.9 ps
+
+===================  ==========  ==========  ==========
+registers            min (ps)    mean (ps)   max (ps)
+===================  ==========  ==========  ==========
+FFT, aligned         437.0       605.6       619.5
+FFT, retapped        412.9       442.7       560.6
+all, aligned         412.1       488.6       619.5
+all, retapped        412.1       441.9       560.6
+===================  ==========  ==========  ==========
+
+The retap step now in ``flow/top/cts.tcl`` tries each gate that is still more
+than 20 ps off on the twelve taps nearest its target at any distance, times
+each with its wire, and keeps the best (2.0 ps off for the FFT). The
+alignment's own mean counted 3,583 free-running registers where 1,988 are,
+because register names differ in escaping between the database and the
+timer. The retap step counts them correctly. The tile's alignment keeps the
+weakness, since its tile passes sign-off as it is. ``-balance_levels`` on the
+tree builder changed nothing.
+
+A trap was also met: a floorplan check run with another thread count rebuilt
+the tile's floorplan and placement stamps. Each level's thread count is now
+pinned in the Makefile.
+
+top-08: the SRAM clocks
+-----------------------
+
+The tile was rebuilt from this checkout and reproduced tile-06 exactly: the
+same two threshold swaps, byte-identical LEF, Liberty and GDS, and
+``signoff run signoff/hsc_tile.toml`` gave::
+
+   SIGNOFF PASS hsc_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+
+The top was then built on it. Placement met setup (+0.4 ps). After the tree
+the registers of the top spread over 482 to 588 ps at SS, against 290 to
+608 ps in top-06, and the FFT's gate was retapped from 108.5 ps to -5.2 ps
+off the mean. Setup read -39.1 ps after the tree, on the synchronous reset
+into the input registers: the reset synchronizer had been placed at
+x = 348 um, and the reset's buffer tree ran east and west four times on its
+way to the west edge. Repair at global route took setup to +4.8 ps with 52
+endpoints inside the 40 ps margin, and no layer overflowed (M2 34%, M4 36%,
+M7 5.4%).
+
+Hold repair then met 2,330 endpoints inside its 20 ps margin, worst
+-39.2 ps at ``u_snapshot.u_ring.u_macro/wd_in[38]``. Its rounds added 10 to
+60 buffers and legalized each time, 4.5 minutes a round, so the run was
+stopped after 35 minutes. The SRAM clocks were the cause::
+
+   GROUP u_fft.u_butterfly   n  825 min 511.7 mean 518.1 max 533.1
+   u_fft.u_bank_a0.u_macro/clk 681.5   u_fft.u_bank_b0.u_macro/clk 684.7
+   u_fft.u_twiddle.u_macro/clk 665.2   u_snapshot.u_ring.u_macro/clk 615.1
+
+Each SRAM hung on the nearest register leaf, whose drivers stood 66 to 90 um
+from the pins, and the wire made its clock 100 to 165 ps later than the
+registers that write it. No tree net in the timing window lay nearer: a
+trial of each leaf within 80 um gave 625 to 642 ps, and the earlier nets
+were 160 to 200 um away. The tree stage now puts a BUFx4 in the channel
+beside each SRAM's clock pin and feeds it from the tree net, among the eight
+nearest with an arrival 30 to 200 ps ahead of the mean, that brings the
+SRAM's clock nearest the registers' mean. Hold repair keeps 15 ps of margin.
+The reset synchronizer's place is left to the next pass.
 
 Not checked yet
 ---------------

@@ -41,64 +41,7 @@ repair_clock_inverters
 clock_tree_synthesis -buf_list $clock_buffers -root_buf BUFx12_ASAP7_75t_L \
   -sink_clustering_enable -repair_clock_nets
 
-# Hang each SRAM on the nearest leaf net that clocks flops of its own root
-proc leaf_nets {block root} {
-  set leaves {}
-  foreach net [$block getNets] {
-    if {[$net getSigType] ne "CLOCK" || $net eq $root} {
-      continue
-    }
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} {
-      continue
-    }
-    set flops 0
-    set others 0
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        continue
-      }
-      if {[[$iterm getInst] isBlock] || ![[[$iterm getInst] getMaster] isSequential]} {
-        incr others
-      } else {
-        incr flops
-      }
-    }
-    if {$flops > 0 && $others == 0} {
-      lappend leaves [list $net [$driver getInst]]
-    }
-  }
-  return $leaves
-}
 set root [[$block findBTerm clk] getNet]
-set leaves {}
-foreach entry [leaf_nets $block $root] {
-  lassign $entry net driver
-  if {[[$driver getMaster] getName] in $clock_buffers && [on_free_clock $net $root]} {
-    lappend leaves $entry
-  }
-}
-foreach entry $sram_clocks {
-  lassign $entry pin original
-  set box [[$pin getInst] getBBox]
-  set best ""
-  set best_distance 1e30
-  foreach leaf $leaves {
-    lassign $leaf net driver
-    lassign [$driver getLocation] x y
-    set distance [expr {abs($x - [$box xMin]) + abs($y - ([$box yMin] + [$box yMax]) / 2)}]
-    if {$distance < $best_distance} {
-      set best $net
-      set best_distance $distance
-    }
-  }
-  if {$best eq ""} {
-    error "no leaf clock net for [[$pin getInst] getName]"
-  }
-  $pin connect $best
-  puts [format "Clock tree: %s on %s, %.1f um from its driver" [[$pin getInst] getName] [$best getName] \
-    [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
-}
 detailed_placement
 estimate_parasitics -placement
 
@@ -197,6 +140,64 @@ dict for {inst registers} $gated {
   retime_tree
   puts [format "Clock gates: %s retapped on %s, registers %.1f ps off the mean, %.1f before" \
     [$inst getName] [$best getName] $best_error $error]
+}
+
+# Drive each SRAM's clock from a buffer beside its pin
+# Hung on the nearest leaf net, whose drivers stood 66 to 90 um away, the
+# SRAM clocks came 100 to 160 ps after their registers (run top-08), and
+# hold repair at global route then met 2,330 endpoints, led by SRAM inputs.
+# A buffer in the channel beside the pin keeps the edge sharp, and its input
+# takes the tree net, among the eight nearest with an arrival 30 to 200 ps
+# ahead of the mean, that brings the SRAM's clock nearest the free-running
+# registers' mean.
+set dbu [$block getDbUnitsPerMicron]
+set buffer_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+set index 0
+foreach entry $sram_clocks {
+  lassign $entry pin original
+  set sram [$pin getInst]
+  lassign [$pin getAvgXY] found pin_x pin_y
+  set buffer [odb::dbInst_create $block $buffer_master sram_clock_buffer_$index]
+  set clock_net [odb::dbNet_create $block sram_clock_$index]
+  $clock_net setSigType CLOCK
+  [$buffer findITerm Y] connect $clock_net
+  $pin connect $clock_net
+  $buffer setLocation [expr {[[$sram getBBox] xMin] - round(4.0 * $dbu)}] $pin_y
+  $buffer setPlacementStatus PLACED
+  set buffer_input [$buffer findITerm A]
+  set ranked {}
+  foreach tap $taps {
+    lassign $tap net arrival
+    if {$arrival > $free_mean - 30.0 || $arrival < $free_mean - 200.0} {
+      continue
+    }
+    lassign [[[$net getFirstOutput] getInst] getLocation] x y
+    lappend ranked [list $net [expr {abs($x - $pin_x) + abs($y - $pin_y)}]]
+  }
+  set best ""
+  set best_error 1e30
+  foreach candidate [lrange [lsort -real -index 1 $ranked] 0 7] {
+    set net [lindex $candidate 0]
+    if {[$buffer_input getNet] ne "NULL"} {
+      $buffer_input disconnect
+    }
+    $buffer_input connect $net
+    retime_tree
+    set trial [expr {[clock_arrival_ps "[$sram getName]/clk"] - $free_mean}]
+    if {abs($trial) < abs($best_error)} {
+      set best $net
+      set best_error $trial
+    }
+  }
+  if {$best eq ""} {
+    error "no tree net for the clock of [$sram getName]"
+  }
+  $buffer_input disconnect
+  $buffer_input connect $best
+  retime_tree
+  puts [format "Clock tree: %s by %s on %s, %.1f ps off the mean" [$sram getName] [$buffer getName] \
+    [$best getName] $best_error]
+  incr index
 }
 repair_clock_nets
 detailed_placement

@@ -30,10 +30,12 @@ report_worst_slack -min -digits 1
 # The routed top read about 100 ps worse in setup, 15 ps worse in hold and
 # had 315 slew misses against this estimate (run top-06), since detailed
 # routes in the spine detour around its crowded rows. Repair here keeps
-# margins for that, and the ECO stage takes what is left of setup.
+# margins for that, and the ECO stage takes what is left of setup. With
+# 20 ps of hold margin, repair met 2,330 endpoints and legalized after every
+# few dozen buffers, 4.5 minutes a round (run top-08), so hold keeps 15 ps.
 repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -setup_margin 40 -repair_tns 100
-repair_timing -hold -hold_margin 20 -repair_tns 100
+repair_timing -hold -hold_margin 15 -repair_tns 100
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file [file join $report_dir congestion_route_repair.rpt]
