@@ -479,9 +479,12 @@ Each level's tree is built by OpenROAD's tree builder from LVT buffers
 (BUFx4, BUFx8 and BUFx12), with clock wires estimated on M5. Three steps follow
 the builder:
 
-* The SRAM clock pins are taken off the clock before the tree is built and
-  joined afterwards to the nearest leaf net of the free-running register tree,
+* The SRAM clock pins are taken off the clock before the tree is built,
   since the builder would put them on its macro tree ahead of the registers.
+  Afterwards each is driven by a BUFx4 in the channel beside its pin, whose
+  input takes the tree net that brings the SRAM's clock nearest the
+  free-running registers' mean at the slow corner. Register leaves near the
+  SRAMs stand 66 to 90 um from their pins, too far to hang the pins on.
 * Each clock gate is moved to the free-running tree net, within 80 um of it,
   whose arrival plus the gate's own branch delay comes nearest the registers'
   mean arrival at the slow corner. The builder treats gates as macro sinks and

@@ -215,6 +215,18 @@ overflow and DRC are not measured before routing.
      - 33,286
      - 4,228
      - 50.3%
+   * - top-09
+     - 19eae27
+     - top-08 from the tree on, SRAM clock buffers
+     - global route repair, stopped in hold repair
+     - -20.7 (GRT)
+     - -36.1 (GRT)
+     - -31.9 (FF, GRT, before hold repair)
+     - 0
+     - not run
+     - 33,286
+     - 4,228
+     - 50.3%
 Cells and area are those of synthesis, buffers included. The top's figures are
 its own logic.
 
@@ -555,8 +567,45 @@ nearest with an arrival 30 to 200 ps ahead of the mean, that brings the
 SRAM's clock nearest the registers' mean. Hold repair keeps 15 ps of margin.
 The reset synchronizer's place is left to the next pass.
 
+top-09: hold at global route
+----------------------------
+
+With a buffer beside each SRAM clock pin, the tree stage put all six SRAMs
+within -6.1 to +9.0 ps of the registers' mean at SS, and the register clock
+spread 483 to 595 ps at SS. After the tree setup read -41.6 ps, again on the
+reset into the input registers. Repair at global route left -20.7 ps
+(``u_spur_sum.half[1][52]``, 36 endpoints inside the 40 ps margin). Hold
+repair then met 1,174 endpoints inside 15 ps, and its rounds added 4 to 6
+buffers in 4.5 minutes each, so the run was stopped after 12 minutes.
+
+A session on the tree's database, routed globally as the route stage does,
+shows where hold moved::
+
+   PLACEMENT hold 9.9 setup -41.6
+   GRT hold -31.1 setup -108.7
+   HOLD_ENDPOINTS total 1069 si 742 d 127 other 200
+
+Of the 1,069 endpoints inside 15 ps at global route, 742 are scan inputs
+and 200 are SRAM inputs, whose views ask 50 ps of hold. The worst is a
+snapshot register into the ring's write data, -31.1 ps at FF: the SRAM's own
+buffer took 95.6 ps at FF into a 25.7 fF load, against 16 to 38 ps for the
+tree's BUFx12 stages, so the SRAM was late at FF although it was aligned at
+SS. The placement estimate saw none of this (+9.9 ps), and the global-route
+estimate of the clock nets moved neighbouring leaves apart by up to 40 ps.
+
+The next pass repairs hold in the tree stage, on placement estimates and
+without incremental global routing, with a margin that covers this 41 ps
+move, drives the SRAMs with a stronger
+buffer placed at the pin, anchors the reset synchronizer near the spine
+centre, and only then routes. The top's ECO stage (``flow/top/eco.tcl``) has
+not run yet, since no top of this checkout reached detailed routing.
+
 Not checked yet
 ---------------
 
-IR drop and the sign-off checks after placement are not measured at either
-level, and the top has no clock tree or routing yet.
+No top of the current flow has been routed. Its routing markers (the gap
+between stacked SRAMs), static IR drop on the denser mesh, slack after
+extraction, the chains' last flops against the port-skew bound and the
+top's ECO stage are therefore unmeasured. The last routed top is top-06,
+built by the previous flow, and its sign-off figures stand in
+``signoff/pending``.

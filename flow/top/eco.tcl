@@ -25,17 +25,9 @@ report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -digits 1
 
-# Report timing after the swaps at both corners
-set timing [file join $report_dir timing_eco.txt]
-set handle [open $timing w]
-foreach corner $flow_corners {
-  puts $handle [format "%-6s setup_wns %.1f  setup_tns %.1f  hold_wns %.1f" $corner \
-    [worst_slack -max -scene $corner] [total_negative_slack -max -scene $corner] [worst_slack -min -scene $corner]]
-}
-close $handle
-report_checks -path_delay max -scenes slow -group_path_count 10 -format end -digits 1 >> $timing
-report_checks -path_delay max -scenes slow -fields {fanout capacitance slew} -digits 1 >> $timing
-puts [exec head -n 20 $timing]
+# List the worst endpoints after the swaps
+report_checks -path_delay max -scenes slow -group_path_count 10 -format end -digits 1 \
+  > [file join $report_dir timing_eco.txt]
 
 # Check that the layout is unchanged and write the swaps
 set swaps [layout_swaps $block $before]

@@ -12,11 +12,13 @@ AHB-Lite port on a 400 MHz fabric clock.
 ![Routed top level](runs/top_route.png)
 
 The design is **not signed off**. The tile is hardened to GDS, LEF and
-Liberty and its `signoff run` gives SIGNOFF PASS (run tile-06). The top is routed
-with two markers left and misses setup by about 110 ps after extraction, and
-its GDS was streamed by hand from the router's database (run top-06). What
-still fails is listed in `signoff/pending` and below. The RTL is frozen from
-commit 1e0902b.
+Liberty and its `signoff run` gives SIGNOFF PASS (run tile-06, rebuilt and
+passed again from commit 157e9b7 with byte-identical views). The last routed
+top is run top-06: routed with two markers, about 110 ps short of setup after
+extraction, its GDS streamed by hand from the router's database. The current
+top flow (commit 19eae27) has been run to repair at global route (runs top-08
+and top-09) and not routed. What still fails is listed in `signoff/pending`
+and below. The RTL is frozen from commit 1e0902b.
 
 ## Targets and measured results
 
@@ -42,12 +44,13 @@ specification's uncertainty, on extracted parasitics after routing.
 | tile setup at SS, 888.89 ps | slack at least 0 | +7.4 ps after a two-cell threshold-swap ECO (-0.7 ps before it) | tile sign-off, run tile-06 |
 | tile hold at SS and FF | slack at least 0 | +11.6 ps | tile sign-off, run tile-06 |
 | top setup and hold | slack at least 0 | -111.6 ps setup at SS (189 of 9,156 endpoints), -4.7 ps hold at SS, -2.0 ps at FF; flat with the tiles -133.9 and -5.2 ps | top sign-off, run top-06 |
+| top register clock spread at SS | port registers within 44 ps of the mean | 290 to 608 ps (top-06); 483 to 595 ps with the FFT gate retapped and the SRAMs on their own buffers, SRAMs within -6.1 to +9.0 ps of the mean | runs top-06, top-09 (tree stage, estimated wires) |
 | tile routing | no violation | 0 markers, 0 overflow | tile sign-off, run tile-05 |
 | top routing | no violation | 2 markers (M4 spacing between stacked SRAMs), 0 overflow | run top-06 |
 | SLVT share | at most 28% | tile 20.2%, top's own 3.6%, whole block 18.4% | runs tile-05, top-06 |
 | bit-slice registers on their sites | within one row, in bit order | 1,252 of 1,252 on the routed tile | run tile-05 |
 | static IR drop | 1.0% tile, 2.0% top | tile within 1.0%; top 6.3% on VDD and 8.5% on VSS with bumps every 50 um | sign-off of each level |
-| sign-off | SIGNOFF PASS at both levels | tile **SIGNOFF PASS** (27 checks, run tile-06); top FAIL: run whole, open on routing (2 markers), IR, slack, clock skew and slew, electrical and levels, every other check passes | sign-off runs of this landing, figures in `runs/signoff.csv` |
+| sign-off | SIGNOFF PASS at both levels | tile **SIGNOFF PASS** (28 checks, tile-06 rebuilt at commit 157e9b7); top FAIL: run whole on top-06, open on routing (2 markers), IR, slack, clock skew and slew, electrical and levels, every other check passes | sign-off runs, figures in `runs/signoff.csv` |
 
 ## Closed and open
 
@@ -56,8 +59,9 @@ bit-exact reference model with its own self-test; the full RTL, frozen from
 commit 1e0902b; the self-checking testbench with twelve runs, which catches
 the mutants that sign-off draws at both levels; the hardened tile from RTL to
 GDS, LEF and Liberty at SS, FF and TT, with a threshold-swap ECO stage and its
-own sign-off run giving SIGNOFF PASS (27 checks, among them DRC, LVS, IR,
-equivalence, crossings, gate-level simulation, power and mutants); the bit-slice rule on the routed tile; the top through placement
+own sign-off run giving SIGNOFF PASS (28 checks, among them DRC, LVS, IR,
+equivalence, crossings, gate-level simulation, power and mutants), rebuilt
+from a fresh checkout with byte-identical views; the bit-slice rule on the routed tile; the top through placement
 and clock tree within the setup bar, routed to GDS and signed off whole,
 however dirty; the project's own checks (scan shift
 through every chain, four-state reset simulation, flat timing with the clock
@@ -79,7 +83,20 @@ Open, each listed in `signoff/pending`:
   make stops at the route stage, and the final database, GDS and views of
   top-06 were made by running `flow/top/finish.tcl` and `flow/top/views.tcl`
   by hand on the router's output. The top was also built on the tile from
-  before its ECO. The next pass is in `runs/README.rst`.
+  before its ECO.
+* The current top flow answers several of those causes but has not been
+  routed. It leaves 0.96 um between stacked SRAMs, densifies the M7 to M9
+  grid about four times, retaps the FFT's clock gate by measurement, drives
+  each SRAM clock from a buffer beside its pin, ends each scan chain on a
+  free-running flop, keeps repair margins at global route, and adds a
+  threshold-swap ECO stage on the routed top (`flow/top/eco.tcl`, not yet
+  run). Runs top-08 and top-09 reached repair at global route (+4.8 and
+  -20.7 ps setup) and were stopped in hold repair: at global route about
+  1,100 endpoints, mostly scan hops and SRAM inputs, fall inside the hold
+  margin, and repair there adds a few buffers per 4.5-minute round. The
+  next pass, in `runs/README.rst`, repairs hold in the tree stage with a
+  margin that covers the move to global-route estimates, and anchors the
+  reset synchronizer, which the placer put 348 um from the west edge.
 * Cell counts are above the estimates. The tile is 36,453 cells at the
   smallest accepted table depth, because the multipliers, the 1,008-bit delay
   line that aligns sine and cosine with the residual, and the synchronous
