@@ -593,9 +593,20 @@ tree's BUFx12 stages, so the SRAM was late at FF although it was aligned at
 SS. The placement estimate saw none of this (+9.9 ps), and the global-route
 estimate of the clock nets moved neighbouring leaves apart by up to 40 ps.
 
-The next pass repairs hold in the tree stage, on placement estimates and
-without incremental global routing, with a margin that covers this 41 ps
-move, drives the SRAMs with a stronger
+A second session on the same database tried that repair in the tree
+stage, on placement estimates, with 45 ps of margin. It took 632 s and
+reached +17.6 ps there, and at global route it left 223 endpoints inside
+15 ps (145 below zero, worst -52.2 ps) instead of 1,069, while setup read
+-134.1 ps instead of -108.7 ps::
+
+   HOLDREPAIR seconds 632 hold 17.57383134931563 setup -40.59519403532678
+   GRT hold -52.15902730584866 setup -134.08729735719214
+   HOLD_ENDPOINTS_15 223
+   HOLD_ENDPOINTS_0 145
+
+The next pass therefore repairs hold in the tree stage, on placement
+estimates and without incremental global routing, with a margin that covers
+the 41 ps move, drives the SRAMs with a stronger
 buffer placed at the pin, anchors the reset synchronizer near the spine
 centre, and only then routes. The top's ECO stage (``flow/top/eco.tcl``) has
 not run yet, since no top of this checkout reached detailed routing.

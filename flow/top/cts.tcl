@@ -149,7 +149,21 @@ dict for {inst registers} $gated {
 # A buffer in the channel beside the pin keeps the edge sharp, and its input
 # takes the tree net, among the eight nearest with an arrival 30 to 200 ps
 # ahead of the mean, that brings the SRAM's clock nearest the free-running
-# registers' mean.
+# registers' mean. Both corners count, because the wire to the buffer is
+# long and shifts less than the cells at FF: chosen at SS alone, the ring
+# came 31 ps short of hold at FF (run top-09).
+proc fast_arrival_ps {pin_name} {
+  set pin [sta::find_pin $pin_name]
+  set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+  return [expr {[dict get $times clk fast] * 1e12}]
+}
+set fast_times {}
+dict for {pin corners} [dict get [::clock_arrival::latencies] clk] {
+  if {![dict exists $behind [plain_name [get_full_name [$pin instance]]]]} {
+    lappend fast_times [expr {[dict get $corners fast] * 1e12}]
+  }
+}
+set fast_mean [expr {[tcl::mathop::+ {*}$fast_times] / [llength $fast_times]}]
 set dbu [$block getDbUnitsPerMicron]
 set buffer_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
 set index 0
@@ -184,6 +198,10 @@ foreach entry $sram_clocks {
     $buffer_input connect $net
     retime_tree
     set trial [expr {[clock_arrival_ps "[$sram getName]/clk"] - $free_mean}]
+    set fast_error [expr {[fast_arrival_ps "[$sram getName]/clk"] - $fast_mean}]
+    if {abs($fast_error) > abs($trial)} {
+      set trial $fast_error
+    }
     if {abs($trial) < abs($best_error)} {
       set best $net
       set best_error $trial
@@ -195,8 +213,8 @@ foreach entry $sram_clocks {
   $buffer_input disconnect
   $buffer_input connect $best
   retime_tree
-  puts [format "Clock tree: %s by %s on %s, %.1f ps off the mean" [$sram getName] [$buffer getName] \
-    [$best getName] $best_error]
+  puts [format "Clock tree: %s by %s on %s, at most %.1f ps off the mean at SS and FF" [$sram getName] \
+    [$buffer getName] [$best getName] $best_error]
   incr index
 }
 repair_clock_nets
@@ -207,10 +225,12 @@ report_worst_slack -min -digits 1
 report_checks -path_delay max -scenes slow -fields {fanout capacitance slew} -digits 1
 
 # Repair setup at the slow corner and hold at both
-# Hold gets 10 ps of margin, since the tiles' views and flat timing differ
-# by a few picoseconds at the boundary.
+# Hold gets 45 ps of margin. Hold at global route read up to 41 ps worse
+# than this stage's estimate, on scan hops and SRAM inputs, and repair there
+# adds a few buffers per 4.5-minute round (run top-09). With 45 ps here the
+# endpoints inside 15 ps at global route fell from 1,069 to 223.
 repair_timing -setup -setup_margin 5 -repair_tns 100
-repair_timing -hold -hold_margin 10 -repair_tns 100
+repair_timing -hold -hold_margin 45 -repair_tns 100
 detailed_placement
 optimize_mirroring
 check_placement -verbose
@@ -218,7 +238,7 @@ estimate_parasitics -placement
 
 # Mend what legalization undid
 repair_timing -setup -repair_tns 100
-repair_timing -hold -hold_margin 10 -repair_tns 100
+repair_timing -hold -hold_margin 45 -repair_tns 100
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
