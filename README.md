@@ -16,8 +16,9 @@ Liberty and its `signoff run` gives SIGNOFF PASS (run tile-06, rebuilt and
 passed again from commit 157e9b7 with byte-identical views). The last routed
 top is run top-06: routed with two markers, about 110 ps short of setup after
 extraction, its GDS streamed by hand from the router's database. The current
-top flow (commit 19eae27) has been run to repair at global route (runs top-08
-and top-09) and not routed. What still fails is listed in `signoff/pending`
+top flow has been run to repair at global route (runs top-08 and top-09, on
+commit 19eae27's tree stage) and not routed. Commit 6bdee20 moves the bulk of
+hold repair into the tree stage, and no run of it has finished yet. What still fails is listed in `signoff/pending`
 and below. The RTL is frozen from commit 1e0902b.
 
 ## Targets and measured results
