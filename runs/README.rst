@@ -227,6 +227,18 @@ overflow and DRC are not measured before routing.
      - 33,286
      - 4,228
      - 50.3%
+   * - top-10
+     - 6bdee20
+     - top-08 from the tree on, 45 ps hold margin in the tree stage
+     - clock tree; routing left running at the end of the session
+     - -40.5
+     - -1,460
+     - +18.4 (FF, estimate)
+     - not run
+     - not run
+     - 33,286
+     - 4,228
+     - 50.3%
 Cells and area are those of synthesis, buffers included. The top's figures are
 its own logic.
 
@@ -610,6 +622,22 @@ the 41 ps move, drives the SRAMs with a stronger
 buffer placed at the pin, anchors the reset synchronizer near the spine
 centre, and only then routes. The top's ECO stage (``flow/top/eco.tcl``) has
 not run yet, since no top of this checkout reached detailed routing.
+
+top-10: hold repaired in the tree stage
+---------------------------------------
+
+With commit 6bdee20 the tree stage weighs both corners for the SRAM taps (all
+six within -7.7 to +9.0 ps of the mean) and repairs hold with 45 ps of
+margin. It met 4,875 hold endpoints and ended at +18.4 ps at FF on placement
+estimates. The worst setup stayed about where it was (-40.5 ps against
+-41.6 ps), but the total went from -274 ps to -1,460 ps::
+
+   slow   setup_wns -40.5  setup_tns -1460.1  hold_wns 51.2
+   fast   setup_wns 106.6  setup_tns 0.0  hold_wns 18.4
+
+The stage took 2,384 s. Its route stage was left running when the session
+ended, so whether hold repair at global route now finishes in time is not
+known.
 
 Not checked yet
 ---------------
