@@ -367,12 +367,16 @@ foreach inst [$block getInsts] {
 anchor_registers $block u_input_stage.* 0 [expr {round($margin_x * $dbu) + 4 * $site_dbu}] $site_dbu
 anchor_registers $block u_output_stage.dout* 1 [expr {round($core_x1 * $dbu) - 4 * $site_dbu}] -$site_dbu
 
-# Hold the subtract registers at the spine centre
+# Hold the subtract and reset registers at the spine centre
 # The subtractor takes the spur total at the centre and the sample from the
 # west edge. Left free, its registers drifted east toward the transport
 # stage, and the total and the result each crossed about 100 um in the same
 # cycle (-41 ps after placement, run top-02). The registers fill the middle
 # rows of the spine outward from the channel between tile columns 1 and 2.
+# The reset synchronizer and its hold stages go first, because the reset
+# reaches every register from the west edge to the SRAMs in one cycle. Left
+# free, they sat 348 um from the west edge and the reset reached the input
+# registers 40 ps late (run top-10).
 set centre_x [expr {round(($tile_x0 + 2 * $tile_width + 1.5 * $tile_channel) * $dbu)}]
 set spine_rows {}
 foreach row [$block getRows] {
@@ -387,8 +391,11 @@ set middle [expr {[llength $spine_rows] / 2}]
 set centre_registers {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[string match u_subtract.y_* $name]} {
-    lappend centre_registers [list [$inst getName] $inst]
+  set plain [string map {\\ ""} $name]
+  if {[string match u_reset_sync.* $plain] || [string match {rst_hold\[*} $plain] || $plain eq "rst_gate"} {
+    lappend centre_registers [list "0 $name" $inst]
+  } elseif {[string match u_subtract.y_* $name]} {
+    lappend centre_registers [list "1 $name" $inst]
   }
 }
 set anchored 0

@@ -12,6 +12,53 @@ set_design_rules $top_signal_layer
 set block [ord::get_db_block]
 estimate_parasitics -placement
 
+# Remove the reset's synthesis buffers
+# Synthesis strung the synchronous reset through a chain of BUFx2 cells, each
+# driving part of the registers. Placed at their loads' centres, the chain
+# crossed the spine four times on its way to the west input registers. The
+# buffers behind the reset registers are removed here, so that repair builds
+# the reset's tree from the placement.
+set reset_buffers {}
+set frontier {}
+foreach inst [$block getInsts] {
+  set name [string map {\\ ""} [$inst getName]]
+  if {[string match {rst_hold\[*} $name] || $name eq "u_reset_sync.u_sync.stage_last"} {
+    lappend frontier $inst
+  }
+}
+set seen [dict create]
+set depth 0
+while {[llength $frontier] && $depth < 40} {
+  set next {}
+  foreach inst $frontier {
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+        continue
+      }
+      foreach load [[$iterm getNet] getITerms] {
+        set cell [$load getInst]
+        set master [[$cell getMaster] getName]
+        if {![$load isInputSignal] || [dict exists $seen [$cell getName]]} {
+          continue
+        }
+        dict set seen [$cell getName] 1
+        if {[string match BUF* $master]} {
+          lappend reset_buffers [$cell getName]
+          lappend next $cell
+        } elseif {$depth < 4 && [regexp {^(INV|OR|NOR)} $master]} {
+          lappend next $cell
+        }
+      }
+    }
+  }
+  set frontier $next
+  incr depth
+}
+puts "Reset tree: [llength $reset_buffers] synthesis buffers"
+if {[llength $reset_buffers]} {
+  remove_buffers {*}$reset_buffers
+}
+
 # Repair slew, capacitance and fanout
 repair_design
 
