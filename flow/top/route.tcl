@@ -35,6 +35,11 @@ report_worst_slack -min -digits 1
 # few dozen buffers, 4.5 minutes a round (run top-08), so hold keeps 15 ps.
 repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -setup_margin 40 -repair_tns 100
+
+# Repair the slew that setup repair left
+# Setup repair removed buffers from the residual broadcast, whose inverter
+# then drove all eight tiles, 88.5 fF with a slew of 1,356 ps (run top-11).
+repair_design -slew_margin 20 -cap_margin 20
 repair_timing -hold -hold_margin 15 -repair_tns 100
 global_route -start_incremental
 detailed_placement
