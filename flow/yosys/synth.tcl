@@ -47,6 +47,13 @@ read_slang {*}$slang_args {*}[env_list HSC_FILES]
 setattr -unset init
 hierarchy -check -top $top
 
+# Keep the registers that the level lists apart
+if {[info exists keep_registers]} {
+  foreach pattern $keep_registers {
+    setattr -set keep 1 $top/c:$pattern $top/t:\$*dff* %i
+  }
+}
+
 # Hide the port aliases that slang joins by buffers
 # Each register then keeps the name of the signal it is assigned to, not that
 # of a port it feeds.
