@@ -47,11 +47,12 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # Tile grid
 # Only vias are added: the core grid's M7 straps cross the tiles' M6 pins.
-# Above and below a tile the halo is half a row pair. With the full 1.08 um
-# halo the M5 straps stopped exactly at the spine's outer VSS rails, which
-# then had 23 via stacks against 159 on the rails inside the spine, and
-# sign-off read 8.0% drop on VSS against 1.9% on VDD (run top-11).
-set rail_halo 0.54
+# Above and below a tile the halo is three rows. With the full 1.08 um halo
+# the M5 straps stopped exactly at the spine's outer VSS rails, which then
+# had 23 via stacks against 159 on the rails inside the spine, and sign-off
+# read 8.0% drop on VSS against 1.9% on VDD (run top-11). With 0.54 um the
+# last M6 strap at the die's north edge stayed over the north tiles.
+set rail_halo 0.81
 define_pdn_grid -name tiles -voltage_domains CORE -macro -cells $tile_master \
   -halo [list $macro_halo $rail_halo $macro_halo $rail_halo]
 add_pdn_connect -grid tiles -layers {M6 M7} -cut_pitch 0.078
