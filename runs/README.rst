@@ -230,7 +230,7 @@ overflow and DRC are not measured before routing.
    * - top-10
      - 6bdee20
      - top-08 from the tree on, 45 ps hold margin in the tree stage
-     - clock tree; routing left running at the end of the session
+     - clock tree (routed as top-11)
      - -40.5
      - -1,460
      - +18.4 (FF, estimate)
@@ -238,6 +238,42 @@ overflow and DRC are not measured before routing.
      - not run
      - 33,286
      - 4,228
+     - 50.3%
+   * - top-11
+     - 51abac0
+     - top-10's tree, routed, ECO, final and views by make
+     - GDS, views, sign-off
+     - -111.0
+     - -1,011
+     - -1.9 (FF)
+     - 0
+     - 0
+     - 33,286
+     - 4,228
+     - 50.3%
+   * - top-12
+     - 85cd470
+     - top-11 with the reset registers at the spine centre
+     - detailed route with 0 violations, not written (script changed during the run)
+     - -8.4 (GRT)
+     - -37.2 (GRT)
+     - +14.9 (FF, GRT)
+     - 0
+     - 0 (not written)
+     - 33,286
+     - 4,228
+     - 50.3%
+   * - top-13
+     - bcfb631
+     - top-12 with the spine's outer rails joined, slew repair after setup repair, the feeders kept apart and the port registers' leaves retapped
+     - clock tree, running at the time of writing
+     - -3.4 (placement)
+     - -4.2 (placement)
+     - not run
+     - not run
+     - not run
+     - 33,417
+     - 4,278
      - 50.3%
 Cells and area are those of synthesis, buffers included. The top's figures are
 its own logic.
@@ -639,12 +675,156 @@ The stage took 2,384 s. Its route stage was left running when the session
 ended, so whether hold repair at global route now finishes in time is not
 known.
 
+top-11: the first top routed by make
+------------------------------------
+
+The route stage ran on top-10's tree database. At global route setup read
+-92.0 ps and hold -2.6 ps before repair. Repair took setup to -14.9 ps and
+met the 74 hold endpoints inside 15 ps with 94 buffers in one round, so the
+hold margin moved into the tree stage did what top-09 asked of it. After the
+incremental global route setup read -36.6 ps (TNS -105 ps) and hold +6.8 ps
+at FF. Detailed routing took 101 minutes on 12 threads and ended clean::
+
+   [INFO DRT-0199]   Number of violations = 0.
+   [INFO ANT-0002] Found 0 net violations.
+   router_violations 0
+
+The gap of 0.96 um between stacked SRAMs removed both M4 markers of top-06.
+The ECO stage read -111.2 ps (TNS -2,365 ps) on the extracted top and made
+273 threshold swaps, which took TNS to -1,036 ps and moved the worst path
+by 0.2 ps, to -111.0 ps. Final database, GDS,
+netlist, SPEF, LEF and both Liberty views then came from make, the first
+time for the top.
+
+``signoff run signoff/hsc_top.toml`` ran whole. Against top-06:
+
+=============================  ===============================  ===============================
+check                          top-06                           top-11
+=============================  ===============================  ===============================
+routing                        2 markers                        0 markers (pending row obsolete)
+setup at SS                    -111.6 ps, 189 endpoints         -111.0 ps, 34 endpoints
+hold at FF                     -2.0 ps                          -1.9 ps, 3 endpoints
+slew at SS                     315 pins                         37 pins, worst 404 ps
+clock pin slew at TT           44 pins, worst 248 ps            20 pins, worst 210 ps
+port registers at SS           3 of 126 over 44 ps              33 of 126 over 44 ps
+static drop, VDD / VSS         6.3% / 8.5%                      1.9% / 8.0%
+=============================  ===============================  ===============================
+
+Every other check passed, DRC, LVS, equivalence, crossings, gate-level
+simulation, power and mutants among them. The causes, read from the
+reports:
+
+* Setup. The worst 34 endpoints are the west input registers, reached by
+  the synchronous reset from ``rst_hold[0]``. The reset synchronizer sat at
+  x = 348 um, and the reset's synthesis buffers, each placed at the centre
+  of its own loads, crossed the spine four times on the way west. Top-12
+  moves the registers to the spine centre and rebuilds that tree from the
+  placement.
+* Static drop on VSS. The 724 nodes over 2% lie on two M1 rails, at
+  y = 88.56 um and 114.48 um, the outer rows of the spine. The tile grid's
+  1.08 um halo ended the M5 straps exactly there, so those rails had 23 via
+  stacks against 159 on each inner rail. VDD, whose rails are all inside,
+  passes at 1.9%. Top-13 narrows the halo above and below the tiles to
+  0.81 um, which gives the outer rails 159 via stacks as well.
+* Slew. The worst pins are loads of synthesis BUFx2 cells that drive ten
+  or eleven gates each (``_49833_`` into ``_50874_/A``, 404 ps). The same
+  nine pins already missed at global route after repair (361 ps), because
+  setup repair ran after slew repair and nothing repaired slew after it.
+  The residual broadcast into the tiles read 1,356 ps there too, from one
+  INVx5 driving all eight tiles. Top-13 repairs slew again after setup
+  repair.
+* Port registers. The 64 output registers at the east edge are clocked
+  576 to 583 ps at SS against a mean of 534 ps, 29 of them over the 44 ps
+  bound, and two chain ends in the control block are 71 ps late. Not yet
+  addressed.
+* Clock pin slew at TT. The worst leaves are under the trackers' clock
+  gates, for example one BUFx12 driving 9 registers over 88 um. The tree
+  stage's estimate saw no slew miss there. Not yet addressed.
+
+The own checks on top-11: scan shift through all nine chains passed,
+the four-state reset simulation of the netlists passed, and the SLVT share
+is 20.2% in the tile, 6.0% in the top's own cells and 18.3% for the block.
+Flat timing read -111.0 ps setup at SS and -1.9 ps hold at FF, and the
+worst top-to-tile path is the phase broadcast into tile 0 (-104.8 ps).
+
+top-12: the reset registers at the spine centre
+-----------------------------------------------
+
+The reset synchronizer, its two hold stages and the reset gate are fixed
+beside the subtract registers at the spine centre, and the 363 synthesis
+buffers behind them are removed before repair, so that repair builds the
+reset's tree from the placement. With the registers at the centre alone,
+placement read -45.5 ps, because the synthesis chain still ran east and
+west::
+
+   rst_gate                          192.7     98.3
+   _48465_                           310.2     99.6
+   _48825_                           383.1    101.0
+   _48826_                           123.4     98.3
+   _52778_                           384.8    101.5
+   rebuffer1554                      119.3    102.1
+   _46855_                             9.3     99.1
+
+With the buffers removed as well:
+
+================================  ================  ================
+stage                             top-10/11         top-12
+================================  ================  ================
+placement, setup at SS            +0.4 ps           -0.7 ps
+tree, setup at SS                 -40.5 ps          +1.6 ps
+tree, setup TNS                   -1,460 ps         0 ps
+tree, hold at FF                  +18.4 ps          -15.5 ps (4 endpoints)
+global route, setup after repair  -36.6 ps          -8.4 ps
+global route, hold at FF          +6.8 ps           +14.9 ps
+global route, slew misses         9                 0
+================================  ================  ================
+
+Hold repair in the tree stage stopped early (RSZ-0064) with four endpoints
+below zero, and global-route repair met the 85 endpoints inside 15 ps with
+13 buffers.
+
+Detailed routing then reached zero violations and no antenna violation, in
+2 hours 10 minutes on 12 threads shared with other runs. The stage failed
+after that::
+
+   router_violations 0
+   Error: route.tcl, 101 invalid command name "Keep"
+
+OpenROAD reads a stage's script as it goes, and ``flow/top/route.tcl`` had
+been changed in the same checkout during the run (commit 11a3f2e adds four
+lines ahead of that point), so the interpreter resumed in the middle of a
+comment and the routed database was never written. Trial runs now start
+from a checkout of their own.
+
+top-13: the grid, the feeders and the port registers' leaves
+------------------------------------------------------------
+
+Top-13 joins four changes on top-12: the tile grid's halo of 0.81 um above
+and below the tiles, slew repair after setup repair at global route, the
+two feeders kept apart in synthesis (3,709 to 3,859 flops), and a retap of
+the port registers' clock leaves in the tree stage. It runs from the
+floorplan in a build folder of its own.
+
+The grid was tried on top-13's floorplan first. A halo of 0.54 um gave the
+outer rails their via stacks but left the M6 strap along the die's north
+edge over the four north tiles, which the floorplan check failed::
+
+   FAIL grid_keep_outs: 4 supply shapes over a macro's obstruction {VDD M6 over u_tile4} ...
+
+With 0.81 um both outer rails have 159 via stacks and no strap lies over a
+tile. The placement stage's own drop estimate, which counts only the top's
+cells, went from 1.30% to 1.04% on VSS (0.99% on VDD). Placement met setup
+within 3.4 ps (TNS -4.2 ps), on two output registers. In the tree stage the
+retap kept every output leaf where it was: the output registers came 28 to
+29 ps after the mean, and none of the twelve nets tried for each leaf
+brought them nearer.
+
 Not checked yet
 ---------------
 
-No top of the current flow has been routed. Its routing markers (the gap
-between stacked SRAMs), static IR drop on the denser mesh, slack after
-extraction, the chains' last flops against the port-skew bound and the
-top's ECO stage are therefore unmeasured. The last routed top is top-06,
-built by the previous flow, and its sign-off figures stand in
+No top with the commits after 51abac0 has been routed to the end. Their
+effect on static drop, slew, port-register skew, setup after extraction and
+the flat timing of the feeders is therefore measured only up to global
+route (top-12) or placement (top-13). Clock pin slew at TT under the
+trackers' gates is not addressed. The sign-off figures of top-11 stand in
 ``signoff/pending``.

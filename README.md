@@ -13,13 +13,16 @@ AHB-Lite port on a 400 MHz fabric clock.
 
 The design is **not signed off**. The tile is hardened to GDS, LEF and
 Liberty and its `signoff run` gives SIGNOFF PASS (run tile-06, rebuilt and
-passed again from commit 157e9b7 with byte-identical views). The last routed
-top is run top-06: routed with two markers, about 110 ps short of setup after
-extraction, its GDS streamed by hand from the router's database. The current
-top flow has been run to repair at global route (runs top-08 and top-09, on
-commit 19eae27's tree stage) and not routed. Commit 6bdee20 moves the bulk of
-hold repair into the tree stage, and no run of it has finished yet. What still fails is listed in `signoff/pending`
-and below. The RTL is frozen from commit 1e0902b.
+passed again from commit 157e9b7 with byte-identical views). The top reaches
+GDS, netlist, SPEF, LEF and Liberty through make since run top-11 (commit
+51abac0): routed with no marker, and its `signoff run` ran whole with 23
+checks passing, DRC and LVS among them. It fails on setup (-111.0 ps at SS,
+the reset into the input registers), hold (-1.9 ps), static drop on VSS
+(8.0%), port-register skew, clock pin slew at TT and 37 slew misses. The
+commits after 51abac0 address each of these causes (`runs/README.rst`,
+runs top-12 and top-13) and have not been routed to sign-off yet. What still
+fails is listed in `signoff/pending` and below. The RTL is frozen from
+commit 1e0902b.
 
 ## Targets and measured results
 
@@ -38,20 +41,20 @@ specification's uncertainty, on extracted parasitics after routing.
 | coverage | 90% of lines and branches | top 99.4% and 98.9%, tile 100% and 96.9% | sign-off, commit ede1dc5 |
 | mutants caught | 85% of 30, 70% of 20 in control | top 28 of 30 and 18 of 20, tile 28 of 30 and 20 of 20 | sign-off, commit 2fa3f72 |
 | tile cells (estimate) | about 27,000 | 36,453 synthesized, 40,270 placed | tile sign-off, run tile-05 |
-| top's own cells (estimate) | about 19,000 | 33,286 synthesized | run top-06 |
+| top's own cells (estimate) | about 19,000 | 33,286 synthesized, 33,417 with the feeders kept apart | runs top-11, top-13 |
 | tile utilization at start | 58% | 57.7% | run tile-05 |
 | top utilization at start | 52% | 50.3% | run top-06 |
 | top aspect ratio | about 2 to 1 | 430.9 x 203.0 um, 2.12 to 1 | run top-06 |
 | tile setup at SS, 888.89 ps | slack at least 0 | +7.4 ps after a two-cell threshold-swap ECO (-0.7 ps before it) | tile sign-off, run tile-06 |
 | tile hold at SS and FF | slack at least 0 | +11.6 ps | tile sign-off, run tile-06 |
-| top setup and hold | slack at least 0 | -111.6 ps setup at SS (189 of 9,156 endpoints), -4.7 ps hold at SS, -2.0 ps at FF; flat with the tiles -133.9 and -5.2 ps | top sign-off, run top-06 |
-| top register clock spread at SS | port registers within 44 ps of the mean | 290 to 608 ps (top-06); 483 to 595 ps with the FFT gate retapped and the SRAMs on their own buffers, SRAMs within -6.1 to +9.0 ps of the mean | runs top-06, top-09 (tree stage, estimated wires) |
+| top setup and hold | slack at least 0 | -111.0 ps setup at SS (34 of 9,156 endpoints, the reset into the input registers), -1.7 ps hold at SS, -1.9 ps at FF; flat with the tiles -111.0 and -1.9 ps | top sign-off and flat timing, run top-11 (commit 51abac0) |
+| top register clock spread at SS | port registers within 44 ps of the mean | 279 to 636 ps, mean 533 ps; input registers 490 to 498 ps, output registers 576 to 583 ps (33 of 126 port registers over) | top sign-off, run top-11 |
 | tile routing | no violation | 0 markers, 0 overflow | tile sign-off, run tile-05 |
-| top routing | no violation | 2 markers (M4 spacing between stacked SRAMs), 0 overflow | run top-06 |
-| SLVT share | at most 28% | tile 20.2%, top's own 3.6%, whole block 18.4% | runs tile-05, top-06 |
+| top routing | no violation | 0 markers, 0 antenna violations, 0 overflow | run top-11 |
+| SLVT share | at most 28% | tile 20.2%, top's own 6.0%, whole block 18.3% | `make slvt-share`, runs tile-06, top-11 |
 | bit-slice registers on their sites | within one row, in bit order | 1,252 of 1,252 on the routed tile | run tile-05 |
-| static IR drop | 1.0% tile, 2.0% top | tile within 1.0%; top 6.3% on VDD and 8.5% on VSS with bumps every 50 um | sign-off of each level |
-| sign-off | SIGNOFF PASS at both levels | tile **SIGNOFF PASS** (28 checks, tile-06 rebuilt at commit 157e9b7); top FAIL: run whole on top-06, open on routing (2 markers), IR, slack, clock skew and slew, electrical and levels, every other check passes | sign-off runs, figures in `runs/signoff.csv` |
+| static IR drop | 1.0% tile, 2.0% top | tile within 1.0%; top 1.9% on VDD and 8.0% on VSS with bumps every 50 um | sign-off of each level, run top-11 |
+| sign-off | SIGNOFF PASS at both levels | tile **SIGNOFF PASS** (28 checks, tile-06 rebuilt at commit 157e9b7); top FAIL: run whole on top-11, 23 checks pass, DRC and LVS among them, open on IR, slack, clocks and electrical | sign-off runs, figures in `runs/signoff.csv` |
 
 ## Closed and open
 
@@ -62,47 +65,47 @@ the mutants that sign-off draws at both levels; the hardened tile from RTL to
 GDS, LEF and Liberty at SS, FF and TT, with a threshold-swap ECO stage and its
 own sign-off run giving SIGNOFF PASS (28 checks, among them DRC, LVS, IR,
 equivalence, crossings, gate-level simulation, power and mutants), rebuilt
-from a fresh checkout with byte-identical views; the bit-slice rule on the routed tile; the top through placement
-and clock tree within the setup bar, routed to GDS and signed off whole,
-however dirty; the project's own checks (scan shift
+from a fresh checkout with byte-identical views; the bit-slice rule on the routed tile; the top routed without a
+marker and taken to GDS, netlist, SPEF, LEF and Liberty by make, and signed
+off whole, however dirty (run top-11); a threshold-swap ECO stage at both
+levels; the project's own checks (scan shift
 through every chain, four-state reset simulation, flat timing with the clock
 arrival across the tile ports, SLVT share, floorplan and scan targets), each
 seen to fail once on a broken input; `make signoff`; CI with coverage.
 
 Open, each listed in `signoff/pending`:
 
-* The top does not close. Its `signoff run` ran whole on run top-06 and
-  fails on routing (two M4 markers where stacked SRAMs abut), setup
-  (-111.6 ps at SS) and hold (-4.7 ps), 315 slew and 4 capacitance
-  violations, the clock (44 pins over the 60 ps slew at TT, 3 of 126 port
-  registers beyond 44 ps of the mean arrival) and static IR (6.3% on VDD and
-  8.5% on VSS against 2.0%). Everything else passes, DRC, LVS, equivalence,
-  crossings, gate-level simulation and mutants among it. Detailed routes in
-  the crowded spine run far longer than their global estimates, the
-  builder's H-tree spreads the top's register clock over 313 ps, and the M8
-  and M9 mesh is too thin for bumps 50 um apart. Because of the two markers
-  make stops at the route stage, and the final database, GDS and views of
-  top-06 were made by running `flow/top/finish.tcl` and `flow/top/views.tcl`
-  by hand on the router's output. The top was also built on the tile from
-  before its ECO.
-* The current top flow answers several of those causes but has not been
-  routed. It leaves 0.96 um between stacked SRAMs, densifies the M7 to M9
-  grid about four times, retaps the FFT's clock gate by measurement, drives
-  each SRAM clock from a buffer beside its pin, ends each scan chain on a
-  free-running flop, keeps repair margins at global route, and adds a
-  threshold-swap ECO stage on the routed top (`flow/top/eco.tcl`, not yet
-  run). Runs top-08 and top-09 reached repair at global route (+4.8 and
-  -20.7 ps setup) and were stopped in hold repair: at global route about
-  1,100 endpoints, mostly scan hops and SRAM inputs, fall inside the hold
-  margin, and repair there adds a few buffers per 4.5-minute round. The
-  next pass, in `runs/README.rst`, repairs hold in the tree stage with a
-  margin that covers the move to global-route estimates, and anchors the
-  reset synchronizer, which the placer put 348 um from the west edge.
+* The top does not close. Its `signoff run` ran whole on run top-11 and
+  fails on setup (-111.0 ps at SS, 34 endpoints, all reached by the
+  synchronous reset), hold (-1.9 ps at FF, 3 endpoints), 37 slew misses
+  (loads of synthesis buffers that global-route repair left at 361 ps,
+  since setup repair ran last), the
+  clock (33 of 126 port registers beyond 44 ps of the mean, 29 of them the
+  east output registers, and 20 clock pins over the 60 ps slew at TT under
+  the trackers' clock gates) and static drop on VSS (8.0% against 2.0%,
+  on the spine's two outer rails, whose M5 straps stopped at the tiles'
+  halo). VDD drops 1.9%. Every other check passes, DRC, LVS, equivalence,
+  crossings, gate-level simulation, power and mutants among them. Flat
+  timing adds the phase broadcast into the westmost tile (-104.8 ps),
+  because synthesis merged the two feeders.
+* The commits after 51abac0 answer these causes: the reset synchronizer at
+  the spine centre with its tree rebuilt from placement (85cd470), the
+  spine's outer rails joined to the straps (11a3f2e and bcfb631) and slew
+  repaired after setup repair at global route (11a3f2e), the two feeders kept apart in synthesis
+  (b7be82a) and the port registers' clock leaves retapped by measurement
+  (fb96239). Run top-12 (85cd470) reached -8.4 ps at global route against
+  -36.6 ps for top-11, and its detailed route came to zero violations but
+  was not written, because its script was changed during the run. Run
+  top-13 (bcfb631) met placement within 3.4 ps and was in its tree stage
+  when these figures were written; the retap found no better tap for the
+  output registers' leaves (28 ps after the mean there).
+* Clock pin slew at TT under the trackers' gates is not addressed yet. The
+  tree stage's estimate at SS sees no miss there.
 * Cell counts are above the estimates. The tile is 36,453 cells at the
   smallest accepted table depth, because the multipliers, the 1,008-bit delay
   line that aligns sine and cosine with the residual, and the synchronous
   reset of every flop dominate it, not the table. The top's own logic is
-  33,286 cells, mostly the two trackers' carry-save error products, the FFT
+  33,286 cells (33,417 with the feeders kept apart), mostly the two trackers' carry-save error products, the FFT
   and the spine registers. Placed, the block comes to about 360,000 cells
   against the 235,000 estimated.
 * Top utilization is 50.3% against the 52% start, because the die is set by
