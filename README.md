@@ -61,7 +61,7 @@ specification's uncertainty, on extracted parasitics after routing.
 Closed: specification, interface and review table (R1 to R17); the
 bit-exact reference model with its own self-test; the full RTL, frozen from
 commit 1e0902b; the self-checking testbench with twelve runs, which catches
-the mutants that sign-off draws at both levels; the hardened tile from RTL to
+all but six of the mutants that sign-off draws (listed below); the hardened tile from RTL to
 GDS, LEF and Liberty at SS, FF and TT, with a threshold-swap ECO stage and its
 own sign-off run giving SIGNOFF PASS (28 checks, among them DRC, LVS, IR,
 equivalence, crossings, gate-level simulation, power and mutants), rebuilt
@@ -101,6 +101,15 @@ Open, each listed in `signoff/pending`:
   output registers' leaves (28 ps after the mean there).
 * Clock pin slew at TT under the trackers' gates is not addressed yet. The
   tree stage's estimate at SS sees no miss there.
+* Six drawn mutants survive the testbench, above the sign-off's bound but
+  without a test that catches them yet. In the tile: the reset of
+  `phase_product.low_sum_q` (24) and of `lms.step_valid_q` (29) held off.
+  At the top: bit 6 of the shift in the residual lane select (22), the
+  inverted last stage of the second interrupt toggle synchronizer (25), and
+  the reset values of `u_tracker_b.apply` (97) and `u_ctrl.u_bus.tw_request`
+  (110). Four of them change only a reset value, so a check of the first
+  cycles after a reset in mid-traffic is the likely test. None of the new
+  tests is written yet.
 * Cell counts are above the estimates. The tile is 36,453 cells at the
   smallest accepted table depth, because the multipliers, the 1,008-bit delay
   line that aligns sine and cosine with the residual, and the synchronous
