@@ -266,10 +266,10 @@ overflow and DRC are not measured before routing.
    * - top-13
      - bcfb631
      - top-12 with the spine's outer rails joined, slew repair after setup repair, the feeders kept apart and the port registers' leaves retapped
-     - clock tree, running at the time of writing
-     - -3.4 (placement)
-     - -4.2 (placement)
-     - not run
+     - clock tree; routing started at the end of the session
+     - -41.0
+     - -1,337
+     - +28.7 (FF, estimate)
      - not run
      - not run
      - 33,417
@@ -817,7 +817,16 @@ cells, went from 1.30% to 1.04% on VSS (0.99% on VDD). Placement met setup
 within 3.4 ps (TNS -4.2 ps), on two output registers. In the tree stage the
 retap kept every output leaf where it was: the output registers came 28 to
 29 ps after the mean, and none of the twelve nets tried for each leaf
-brought them nearer.
+brought them nearer. The retap took about two minutes a leaf, 20 minutes in
+all.
+
+The tree stage ended at -41.0 ps setup at SS (TNS -1,337 ps) and +28.7 ps
+hold at FF, against +1.6 ps and -15.5 ps for top-12. The worst endpoints
+are ``u_tracker_b.phase[31]`` and again the input registers (-32 to
+-37 ps), and the registers' mean arrival fell from 534 to 487 ps. Why the
+input registers miss again with the reset at the centre is not yet read
+from the paths. The route stage was started on this database at the end of
+the session.
 
 Not checked yet
 ---------------

@@ -96,9 +96,11 @@ Open, each listed in `signoff/pending`:
   (fb96239). Run top-12 (85cd470) reached -8.4 ps at global route against
   -36.6 ps for top-11, and its detailed route came to zero violations but
   was not written, because its script was changed during the run. Run
-  top-13 (bcfb631) met placement within 3.4 ps and was in its tree stage
-  when these figures were written; the retap found no better tap for the
-  output registers' leaves (28 ps after the mean there).
+  top-13 (bcfb631) met placement within 3.4 ps, but its tree stage ended
+  at -41.0 ps, again on the input registers and a tracker phase register,
+  and the retap found no better tap for the output registers' leaves
+  (28 ps after the mean there). Its routing was started at the end of the
+  session.
 * Clock pin slew at TT under the trackers' gates is not addressed yet. The
   tree stage's estimate at SS sees no miss there.
 * Six drawn mutants survive the testbench, above the sign-off's bound but
