@@ -44,7 +44,8 @@ module hsc_tracker (
   logic [35:0] error;
   logic [31:0] step_freq;
   logic [31:0] step_phase;
-  logic [31:0] phase_step;
+  logic [31:0] phase_plain;
+  logic [31:0] phase_stepped;
 
   // Count the rows left after each level of 3:2 adders
   function automatic int row_count(input int level);
@@ -193,13 +194,21 @@ module hsc_tracker (
   end
 
   // Advance the phase every cycle, dropping the step when a load wins
-  assign phase_step = (apply && !restart) ? step_phase : 32'd0;
+  // Both sums are formed and the step is chosen last, because a seed comes
+  // from the east end of the spine and, as a select on the step, it ran
+  // through the whole three-input add (run top-13).
+  // The stepped sum names its terms in another order, so that synthesis
+  // keeps it a single three-input add instead of sharing the plain one.
+  assign phase_plain   = phase + {freq[29:0], 2'b00};
+  assign phase_stepped = phase + step_phase + {freq[29:0], 2'b00};
 
   always_ff @(posedge clk) begin
     if (rst)
       phase <= '0;
+    else if (apply && !restart)
+      phase <= phase_stepped;
     else
-      phase <= phase + {freq[29:0], 2'b00} + phase_step;
+      phase <= phase_plain;
   end
 
   // Update the frequency, seed first, then load, then loop filter

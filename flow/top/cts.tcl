@@ -218,65 +218,6 @@ foreach entry $sram_clocks {
   incr index
 }
 
-# Retap the leaves of the port registers
-# Port budgets count from the registers' mean arrival, and the port
-# registers must stay within 44 ps of it. The output registers at the east
-# edge came 55 ps after the mean at this stage and 44 ps after it once
-# routed, and the input registers 20 and 42 ps before it (run top-11). Each
-# leaf buffer that clocks port registers more than 10 ps off the mean tries
-# the twelve tree nets whose arrival comes nearest the one that would centre
-# them, and keeps the one that brings them nearest the mean.
-set port_leaves [dict create]
-foreach inst [$block getInsts] {
-  set name [plain_name [$inst getName]]
-  if {![string match u_input_stage.* $name] && ![string match u_output_stage.dout* $name]} {
-    continue
-  }
-  set clock_pin [$inst findITerm CLK]
-  if {$clock_pin ne "NULL" && [$clock_pin getNet] ne "NULL"} {
-    dict lappend port_leaves [$clock_pin getNet] [$inst getName]
-  }
-}
-dict for {leaf registers} $port_leaves {
-  set driver [$leaf getFirstOutput]
-  if {$driver eq "NULL" || [[[$driver getInst] getMaster] getName] ni $clock_buffers} {
-    continue
-  }
-  set buffer [$driver getInst]
-  set buffer_input [$buffer findITerm A]
-  set error [expr {[mean_arrival $registers] - $free_mean}]
-  if {abs($error) <= 10.0} {
-    continue
-  }
-  set target [expr {[clock_arrival_ps "[$buffer getName]/A"] - $error}]
-  set ranked {}
-  foreach tap $taps {
-    lassign $tap net arrival
-    set tap_input [[[$net getFirstOutput] getInst] findITerm A]
-    if {$net ne $leaf && ($tap_input eq "NULL" || [$tap_input getNet] ne $leaf)} {
-      lappend ranked [list $net [expr {abs($arrival - $target)}]]
-    }
-  }
-  set best [$buffer_input getNet]
-  set best_error $error
-  foreach candidate [lrange [lsort -real -index 1 $ranked] 0 11] {
-    set net [lindex $candidate 0]
-    $buffer_input disconnect
-    $buffer_input connect $net
-    retime_tree
-    set trial [expr {[mean_arrival $registers] - $free_mean}]
-    if {abs($trial) < abs($best_error)} {
-      set best $net
-      set best_error $trial
-    }
-  }
-  $buffer_input disconnect
-  $buffer_input connect $best
-  retime_tree
-  puts [format "Clock tree: %d port registers under %s on %s, %.1f ps off the mean, %.1f before" \
-    [llength $registers] [$buffer getName] [$best getName] $best_error $error]
-}
-
 repair_clock_nets
 detailed_placement
 estimate_parasitics -placement
@@ -289,8 +230,15 @@ report_checks -path_delay max -scenes slow -fields {fanout capacitance slew} -di
 # than this stage's estimate, on scan hops and SRAM inputs, and repair there
 # adds a few buffers per 4.5-minute round (run top-09). With 45 ps here the
 # endpoints inside 15 ps at global route fell from 1,069 to 223.
+# The converter inputs take no hold margin here. Their setup budget is about
+# 284 ps, and the hold buffers that the margin put on them cost about 90 ps
+# of it at SS (u_input_stage.x_data at -37.1 ps, run top-13). Their minimum
+# input delay is raised by the margin for these repairs, and the constraints
+# are read again after them.
+set input_hold_margin 45
+set_input_delay {*}[at_mean_arrival clk] -min $input_hold_margin [get_ports adc_*]
 repair_timing -setup -setup_margin 5 -repair_tns 100
-repair_timing -hold -hold_margin 45 -repair_tns 100
+repair_timing -hold -hold_margin $input_hold_margin -repair_tns 100
 detailed_placement
 optimize_mirroring
 check_placement -verbose
@@ -298,10 +246,11 @@ estimate_parasitics -placement
 
 # Mend what legalization undid
 repair_timing -setup -repair_tns 100
-repair_timing -hold -hold_margin 45 -repair_tns 100
+repair_timing -hold -hold_margin $input_hold_margin -repair_tns 100
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
+read_constraints
 
 # Report timing and the tree at both corners
 set timing [file join $report_dir timing_cts.txt]
