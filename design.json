@@ -81,7 +81,8 @@
       "+test=orders23",
       "+test=sram_rewrite",
       "+test=clean_tone",
-      "+test=reset_pulse"
+      "+test=reset_pulse",
+      "+test=reset_sram"
     ],
     "timescale": "1ns/1ps"
   },

@@ -2499,6 +2499,61 @@ module hsc_tb;
     pulse_during_write(2, value, next_value);
   endtask
 
+  // reset_sram run
+
+  // clk reset of more than 16 cycles in traffic, then a register write issued delay hclk
+  // cycles after the first cycle in which it must be accepted
+  task automatic reset_then_write(input int delay, input logic [11:0] address, input logic [31:0] value);
+    realtime clear_time;
+    progress($sformatf("rst_n low, first write %0d hclk cycles after the earliest", delay));
+    rst_assert_req = 1'b1;
+    while (running)
+      @(posedge clk);
+    wait_hclk(8);
+    rst_release_req = 1'b1;
+    while (!running)
+      @(posedge clk);
+    clear_time = start_edge_time + 2.0 * clk_period + 3.0 * hclk_period;
+    @(posedge hclk);
+    while ($realtime + hclk_period < clear_time - 0.001)
+      @(posedge hclk);
+    repeat (delay)
+      @(posedge hclk);
+    ahb_edge_time = $realtime;
+    reg_write(address, value);
+    progress($sformatf("first write after the reset done at COUNT %0d", last_complete_count));
+    expect_read(address, value, "first write after the clk reset");
+  endtask
+
+  task automatic run_reset_sram();
+    longint on_at;
+    two_tone_stimulus(900.0, 350.0, freq_word(310.0), 32'd121 << 22);
+    valid_gap_permille = 50;
+
+    // Fill the twiddle words whose index equals the word offset of a register, since a
+    // register write must never reach them, then adapt in traffic
+    progress("writing twiddle words 0 to 63");
+    for (int e = 0; e < 64; e++)
+      burst_data[e] = twiddle_word(e);
+    ahb_write_burst(twiddle_addr(0), 64);
+    reg_write(trk_freq_addr(0), freq_word(310.0));
+    reg_write(trk_freq_addr(1), 32'd121 << 22);
+    stage_all_tiles(3);
+    apply_armed(120, on_at);
+    wait_count(on_at + 200);
+
+    // Reset four times, each followed at once by a write to another register, so that
+    // the first access lands on different clk cycles after the reset
+    for (int i = 0; i < 4; i++)
+      reset_then_write(i, tile_cfg_addr(2 * i + 1), tile_word(1'b1, 1'b1, 1'(i % 2), 1'b0, i + 3, 5));
+
+    // Read the words back
+    progress("reading back twiddle words 0 to 63 after four clk resets");
+    for (int e = 0; e < 64; e++)
+      expect_read(twiddle_addr(e), twiddle_word(e), $sformatf("twiddle word %0d kept through clk resets", e));
+    progress("twiddle words read back");
+  endtask
+
   // Main
   initial begin : main
     longint phase_ps;
@@ -2564,6 +2619,7 @@ module hsc_tb;
       "sram_rewrite": run_sram_rewrite();
       "clean_tone": run_clean_tone();
       "reset_pulse": run_reset_pulse();
+      "reset_sram": run_reset_sram();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 

@@ -21,6 +21,7 @@ runs=(
   "+test=sram_rewrite"
   "+test=clean_tone"
   "+test=reset_pulse"
+  "+test=reset_sram"
 )
 
 # Build the bench
