@@ -823,10 +823,34 @@ all.
 The tree stage ended at -41.0 ps setup at SS (TNS -1,337 ps) and +28.7 ps
 hold at FF, against +1.6 ps and -15.5 ps for top-12. The worst endpoints
 are ``u_tracker_b.phase[31]`` and again the input registers (-32 to
--37 ps), and the registers' mean arrival fell from 534 to 487 ps. Why the
-input registers miss again with the reset at the centre is not yet read
-from the paths. The route stage was started on this database at the end of
-the session.
+-37 ps), and the registers' mean arrival fell from 534 to 487 ps. The
+route stage was started on this database and stopped at global route.
+
+The paths, read from the tree database:
+
+* Input registers. The reset is no longer on them. Each converter input
+  carries four or five hold buffers (``hold3462``, ``hold8375``,
+  ``hold13663``, ``hold13917`` on ``adc_valid``), about 90 ps at SS, put
+  there by the stage's 45 ps hold margin. The input path itself needs
+  about 17 ps at FF, because the input registers are clocked after the
+  mean reference there. Top-14 repairs the inputs to their plain hold
+  requirement in the tree stage and keeps the margin for every other
+  endpoint.
+* Tracker phase. ``u_fft.u_search.seed_load`` selects the phase step, and
+  so ran through the whole three-input add of the phase accumulator, 816 ps
+  of logic already in SLVT. Top-14 forms both sums and selects last
+  (bit-exact, twelve bench runs pass).
+* Global route, before repair (-148.2 ps, TNS -60,093 ps). The worst
+  endpoints are the FFT's bank registers and the south column sums, both
+  reached from ``rst_hold[0]`` at the centre through the reset's buffer
+  tree, which repair has not yet rebuilt on the routes' parasitics::
+
+     load_slew526/Y (BUFx24_ASAP7_75t_SL)   111.1   856.9
+     load_slew473/Y (BUFx24_ASAP7_75t_SL)   138.6  1054.4
+     wire467/Y (BUFx24_ASAP7_75t_SL)        103.4  1260.5
+     -148.2   slack (VIOLATED)
+
+  Top-12 had the same structure and reached -8.4 ps after repair.
 
 Not checked yet
 ---------------

@@ -160,3 +160,65 @@ proc align_clock_gates {block root buffers {max_um 80}} {
       [$inst getName] [$old getName] [$best getName] $branch $target $best_error]
   }
 }
+
+# Split the clock leaves whose registers lie far from their buffer
+# Registers more than max_um from their leaf buffer move to a copy of that
+# buffer, fed from the same net and placed at their centre, one copy for
+# those east of the buffer and one for those west. Returns the copies made.
+proc split_far_leaves {block buffers max_um} {
+  set dbu [$block getDbUnitsPerMicron]
+  set limit [expr {round($max_um * $dbu)}]
+  set groups {}
+  foreach net [$block getNets] {
+    set driver [$net getFirstOutput]
+    if {[$net getSigType] ne "CLOCK" || $driver eq "NULL"} {
+      continue
+    }
+    set buffer [$driver getInst]
+    if {[[$buffer getMaster] getName] ni $buffers} {
+      continue
+    }
+    lassign [$buffer getLocation] buffer_x buffer_y
+    set far {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {$inst eq $buffer || ![string match SDF* [[$inst getMaster] getName]]} {
+        continue
+      }
+      lassign [$inst getLocation] x y
+      if {abs($x - $buffer_x) + abs($y - $buffer_y) > $limit} {
+        dict lappend far [expr {$x > $buffer_x ? "east" : "west"}] $iterm
+      }
+    }
+    dict for {side iterms} $far {
+      lappend groups [list $buffer $iterms]
+    }
+  }
+
+  set copies 0
+  foreach group $groups {
+    lassign $group buffer iterms
+    set sum_x 0
+    set sum_y 0
+    foreach iterm $iterms {
+      lassign [[$iterm getInst] getLocation] x y
+      incr sum_x $x
+      incr sum_y $y
+    }
+    set count [llength $iterms]
+    set copy [odb::dbInst_create $block [$buffer getMaster] clock_split_buffer_$copies]
+    set net [odb::dbNet_create $block clock_split_$copies]
+    $net setSigType CLOCK
+    [$copy findITerm A] connect [[$buffer findITerm A] getNet]
+    [$copy findITerm Y] connect $net
+    foreach iterm $iterms {
+      $iterm disconnect
+      $iterm connect $net
+    }
+    $copy setLocation [expr {$sum_x / $count}] [expr {$sum_y / $count}]
+    $copy setPlacementStatus PLACED
+    puts [format "Clock tree: %d registers of %s moved to %s" $count [$buffer getName] [$copy getName]]
+    incr copies
+  }
+  return $copies
+}

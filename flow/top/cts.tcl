@@ -218,6 +218,14 @@ foreach entry $sram_clocks {
   incr index
 }
 
+# Split the leaves that reach registers far from their buffer
+# Sink clustering left leaves whose registers lay up to 98 um from their
+# buffer, and those registers read up to 210 ps of clock slew at TT once
+# routed (u_tracker_a.kp_held[0], run top-11), where this stage's estimate
+# saw none. In top-14's tree the longest leaf reached 73 um, under the
+# snapshot writer's gate.
+split_far_leaves $block $clock_buffers 40.0
+
 repair_clock_nets
 detailed_placement
 estimate_parasitics -placement
