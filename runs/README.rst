@@ -275,6 +275,18 @@ overflow and DRC are not measured before routing.
      - 33,417
      - 4,278
      - 50.3%
+   * - top-14
+     - 5e714bf
+     - top-13 with the tracker's phase add split, no hold margin on the converter inputs and no port-leaf retap
+     - global route, stopped (clock nets detoured)
+     - -0.1 (tree), -1,146.3 (GRT)
+     - -0.1 (tree)
+     - +2.7 (FF, tree), -440.5 (GRT)
+     - 0 after 27 rounds
+     - not run
+     - 33,735
+     - 4,599
+     - 50.4%
 Cells and area are those of synthesis, buffers included. The top's figures are
 its own logic.
 
@@ -851,6 +863,68 @@ The paths, read from the tree database:
      -148.2   slack (VIOLATED)
 
   Top-12 had the same structure and reached -8.4 ps after repair.
+
+top-14: the tree closes, global route detours the clock
+-------------------------------------------------------
+
+Top-14 is top-13 with three changes: the tracker's phase accumulator forms
+both sums and selects the step last, the tree stage repairs the converter
+inputs to their plain hold requirement and gives the 45 ps margin to every
+other endpoint, and the port-leaf retap is gone. The two extra adders add
+318 cells (33,735). Placement met setup within 0.2 ps.
+
+================================  ================  ================
+tree stage                        top-13            top-14
+================================  ================  ================
+setup at SS                       -41.0 ps          -0.1 ps
+setup TNS                         -1,337 ps         -0.1 ps
+hold at FF                        +28.7 ps          +2.7 ps (inputs)
+registers' mean arrival at SS     486.8 ps          473.0 ps
+stage time                        3,392 s           2,329 s
+================================  ================  ================
+
+The worst input register is ``x_data[36]`` at +0.7 ps, and the tracker's
+phase is no longer among the worst endpoints. Global route then read
+-1,146.3 ps setup and -440.5 ps hold before repair, and the stage was
+stopped. Two clock nets explain it::
+
+   clkbuf_1_1_0_clk/Y (BUFx12_ASAP7_75t_L)       70.0 fF    41.5   211.6
+   clkbuf_leaf_1_clk/Y (BUFx8_ASAP7_75t_L)       91.7 fF   359.5   571.1
+   u_fft.u_gate.icg/GCLK (ICGx1_ASAP7_75t_L)                55.8   626.9
+   clkbuf_1_1_0_clk_regs/Y (BUFx12_ASAP7_75t_L)  65.0 fF    41.7   315.3
+   clkbuf_1_1_1_clk_regs/Y (BUFx12_ASAP7_75t_L)             301.3   616.6
+
+* The FFT's gate was retapped onto ``clknet_leaf_1_clk``, whose driver
+  stands 86 um west of the gate and whose pins, tile 6's clock among them,
+  span 204 um.
+  The tree stage's estimate put the FFT registers 5.5 ps off the mean.
+  Global route gave the net 511 um of guides and the FFT registers' clock
+  came about 320 ps late (816 ps at ``t_sum_5[0][12]``), so every path
+  between the FFT and the rest failed.
+  The retap now reaches a far tap through a repeater every 60 um.
+* Global routing needed 27 rounds to clear its overflow, against 11 for
+  top-13, and rerouted clock nets among others. The level-1 net
+  ``clknet_1_1_0_clk_regs`` joins two buffers 46 um apart on one row of the
+  spine, but its guides reach up to the die's north edge (118 guides
+  against 14 for its twin in the west half). The spine between x = 240 and
+  260 um, where the pins of tiles 2 and 6 meet it, carried 2,739 M4 guides
+  against 1,620 in top-13.
+
+Both fixes were tried on top-14's tree database at global route, on 3
+threads beside the routing of top-13. The FFT's gate moved to
+``delaynet_14_clk`` through three repeaters, 5.1 ps off the mean at the
+estimate. With the clock still on M4 to M7, global route read -1,043.3 ps,
+led by a coefficient register whose detoured net carried 90 fF at a slew
+of 1,138 ps. With the clock on M6 and M7 only, no clock net took more than
+3.4 times its bounding box in guides, and the worst setup before repair
+was -457.2 ps (hold -2.5 ps), now on signal nets into the tiles
+(``u_tile4/rst_n``, ``ph_a_step``, ``res_data``). Those are left to
+global-route repair, but top-14's placement is clearly more congested in
+the spine than top-13's. The tree stage routes the clock on M6 and M7 from
+commit 9b1e7a0 onwards, and neither change has been routed to the end.
+
+While top-14 was diagnosed, top-13's tree database was routed to the end
+(below).
 
 Not checked yet
 ---------------

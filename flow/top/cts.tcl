@@ -13,8 +13,13 @@ read_constraints
 set_design_rules $top_signal_layer
 set block [ord::get_db_block]
 
-# Estimate clock wires on M5
-set_wire_rc -clock -layer M5
+# Route the clock on M6 and M7 and estimate it on M6
+# On M4 and M5 the clock shared the spine with the tile buses, and global
+# routing detoured it: a level-1 net between two buffers 46 um apart took
+# 118 guides up to the die's north edge and 301 ps (top-14). On M6 and M7
+# no clock net took more than 3.4 times its bounding box in guides.
+set_routing_layers -signal M2-$top_signal_layer -clock M6-$top_signal_layer
+set_wire_rc -clock -layer M6
 
 # Take the SRAMs off the clock before the tree is built
 # The builder puts macros on a tree of their own and clocked an SRAM 150 ps
@@ -66,7 +71,9 @@ estimate_parasitics -placement
 # and its registers came about 165 ps after the rest (a trial of this
 # stage). Such a gate tries the twelve tree nets, at any distance, whose
 # arrival comes nearest its target, and keeps the one that brings its
-# registers' mean nearest the free-running mean, wire included.
+# registers' mean nearest the free-running mean. A far tap reaches the gate
+# through a repeater every 60 um. Wired directly, a tap 190 um away read
+# 5.5 ps off here and 359 ps late at global route (top-14).
 proc plain_name {name} {
   return [string map {\\ ""} $name]
 }
@@ -82,6 +89,57 @@ proc retime_tree {} {
   estimate_parasitics -placement
   worst_slack -max
 }
+
+# Repeaters a tap needs to reach a pin, one every 60 um
+proc repeater_count {block net pin} {
+  lassign [[[$net getFirstOutput] getInst] getLocation] x0 y0
+  lassign [[$pin getInst] getLocation] x1 y1
+  return [expr {int((abs($x1 - $x0) + abs($y1 - $y0)) / (60.0 * [$block getDbUnitsPerMicron]))}]
+}
+
+# Connect a pin to a tap through evenly spaced repeaters
+proc connect_through_repeaters {block pin net master} {
+  lassign [[[$net getFirstOutput] getInst] getLocation] x0 y0
+  lassign [[$pin getInst] getLocation] x1 y1
+  set count [repeater_count $block $net $pin]
+  set repeaters {}
+  set input $net
+  for {set i 1} {$i <= $count} {incr i} {
+    set fraction [expr {double($i) / ($count + 1)}]
+    set name gate_repeater_[incr ::repeater_index]
+    set buffer [odb::dbInst_create $block $master $name]
+    set output [odb::dbNet_create $block $name]
+    $output setSigType CLOCK
+    [$buffer findITerm A] connect $input
+    [$buffer findITerm Y] connect $output
+    $buffer setLocation [expr {round($x0 + ($x1 - $x0) * $fraction)}] [expr {round($y0 + ($y1 - $y0) * $fraction)}]
+    $buffer setPlacementStatus PLACED
+    lappend repeaters $buffer
+    set input $output
+  }
+  if {[$pin getNet] ne "NULL"} {
+    $pin disconnect
+  }
+  $pin connect $input
+  return $repeaters
+}
+
+# Remove a trial's repeaters, last first
+proc remove_repeaters {repeaters} {
+  foreach buffer [lreverse $repeaters] {
+    set output [[$buffer findITerm Y] getNet]
+    foreach iterm [$buffer getITerms] {
+      if {[$iterm getNet] ne "NULL"} {
+        $iterm disconnect
+      }
+    }
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $output
+  }
+}
+set repeater_index 0
+set repeater_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+set repeater_delay 30.0
 set gated {}
 foreach inst [$block getInsts] {
   if {[string match ICG* [[$inst getMaster] getName]]} {
@@ -121,25 +179,36 @@ dict for {inst registers} $gated {
   set clock_pin [$inst findITerm CLK]
   set branch [expr {[mean_arrival $registers] - [clock_arrival_ps "[$inst getName]/CLK"]}]
   set target [expr {$free_mean - $branch}]
-  set ranked [lsort -real -index 1 [lmap tap $taps {list [lindex $tap 0] [expr {abs([lindex $tap 1] - $target)}]}]]
-  set best [$clock_pin getNet]
+  set ranked {}
+  foreach tap $taps {
+    lassign $tap net arrival
+    set count [repeater_count $block $net $clock_pin]
+    lappend ranked [list $net [expr {abs($arrival + $count * $repeater_delay - $target)}]]
+  }
+  set original [$clock_pin getNet]
+  set best $original
   set best_error $error
-  foreach candidate [lrange $ranked 0 11] {
+  foreach candidate [lrange [lsort -real -index 1 $ranked] 0 11] {
     set net [lindex $candidate 0]
-    $clock_pin disconnect
-    $clock_pin connect $net
+    set repeaters [connect_through_repeaters $block $clock_pin $net $repeater_master]
     retime_tree
     set trial [expr {[mean_arrival $registers] - $free_mean}]
     if {abs($trial) < abs($best_error)} {
       set best $net
       set best_error $trial
     }
+    $clock_pin disconnect
+    remove_repeaters $repeaters
   }
-  $clock_pin disconnect
-  $clock_pin connect $best
+  if {$best eq $original} {
+    $clock_pin connect $original
+    set count 0
+  } else {
+    set count [llength [connect_through_repeaters $block $clock_pin $best $repeater_master]]
+  }
   retime_tree
-  puts [format "Clock gates: %s retapped on %s, registers %.1f ps off the mean, %.1f before" \
-    [$inst getName] [$best getName] $best_error $error]
+  puts [format "Clock gates: %s retapped on %s through %d repeaters, registers %.1f ps off the mean, %.1f before" \
+    [$inst getName] [$best getName] $count $best_error $error]
 }
 
 # Drive each SRAM's clock from a buffer beside its pin

@@ -8,7 +8,8 @@ read_libraries
 read_macro_libraries
 read_db $::env(HSC_IN)
 set_design_rules $top_signal_layer
-set_wire_rc -clock -layer M5
+set_routing_layers -signal M2-$top_signal_layer -clock M6-$top_signal_layer
+set_wire_rc -clock -layer M6
 set block [ord::get_db_block]
 estimate_parasitics -placement
 set ::clock_tree_built 1
