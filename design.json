@@ -81,8 +81,7 @@
       "+test=orders23",
       "+test=sram_rewrite",
       "+test=clean_tone",
-      "+test=reset_pulse",
-      "+test=reset_sram"
+      "+test=reset_pulse"
     ],
     "timescale": "1ns/1ps"
   },

@@ -2499,7 +2499,7 @@ module hsc_tb;
     pulse_during_write(2, value, next_value);
   endtask
 
-  // reset_sram run
+  // Twiddle words through clk resets, part of the sram_rewrite run
 
   // clk reset of more than 16 cycles in traffic, then a register write issued delay hclk
   // cycles after the first cycle in which it must be accepted
@@ -2616,10 +2616,12 @@ module hsc_tb;
       "weak_tone": run_weak_tone();
       "fold_fs4": run_fold_fs4();
       "orders23": run_orders23();
-      "sram_rewrite": run_sram_rewrite();
+      "sram_rewrite": begin
+        run_sram_rewrite();
+        run_reset_sram();
+      end
       "clean_tone": run_clean_tone();
       "reset_pulse": run_reset_pulse();
-      "reset_sram": run_reset_sram();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 

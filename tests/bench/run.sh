@@ -21,7 +21,6 @@ runs=(
   "+test=sram_rewrite"
   "+test=clean_tone"
   "+test=reset_pulse"
-  "+test=reset_sram"
 )
 
 # Build the bench
