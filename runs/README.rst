@@ -266,12 +266,12 @@ overflow and DRC are not measured before routing.
    * - top-13
      - bcfb631
      - top-12 with the spine's outer rails joined, slew repair after setup repair, the feeders kept apart and the port registers' leaves retapped
-     - clock tree; routing started at the end of the session
-     - -41.0
-     - -1,337
-     - +28.7 (FF, estimate)
-     - not run
-     - not run
+     - routed, ECO, final and views by make
+     - -137.5 (routed, after ECO)
+     - -634.3
+     - +15.2 (routed)
+     - 0
+     - 0
      - 33,417
      - 4,278
      - 50.3%
@@ -921,10 +921,43 @@ was -457.2 ps (hold -2.5 ps), now on signal nets into the tiles
 (``u_tile4/rst_n``, ``ph_a_step``, ``res_data``). Those are left to
 global-route repair, but top-14's placement is clearly more congested in
 the spine than top-13's. The tree stage routes the clock on M6 and M7 from
-commit 9b1e7a0 onwards, and neither change has been routed to the end.
+commit ccb9e19 onwards, and neither change has been routed to the end.
 
 While top-14 was diagnosed, top-13's tree database was routed to the end
 (below).
+
+top-13 routed: only the tracker's phase misses
+-----------------------------------------------
+
+Top-13's tree database was routed by make from its own checkout of commit
+bcfb631. Global route cleared its overflow in 10 rounds (599,904 um), and
+its repair took setup from -148.2 to -122.1 ps (TNS -566.4 ps), with hold at
++11.9 ps at FF and four slew misses left (379 ps worst). The reset's tree
+repaired well this time: every endpoint left below zero is a phase
+register of a tracker, behind the seed select that commit 5e714bf takes out
+of the add::
+
+   u_tracker_b.phase[31]/D   1318.7  1440.9  -122.1 (VIOLATED)
+   u_tracker_b.phase[30]/D   1357.7  1444.6   -86.9 (VIOLATED)
+   u_tracker_a.phase[31]/D   1331.2  1398.3   -67.1 (VIOLATED)
+
+Detailed routing reached zero violations after nine rounds, in 3 hours 7
+minutes on 12 threads, the first hour shared with 3-thread trials. On the
+extracted routes the top read -141.2 ps (TNS -2,292 ps) and +15.2 ps hold.
+The ECO swapped 384 cells to SLVT and took TNS to -634.3 ps, but the worst
+path stayed at -137.5 ps, since the tracker's phase path is SLVT already.
+Eight endpoints fail, all of them phase bits 27 to 31 of the two trackers.
+In the table, SO is the sign-off run and ECO the ECO stage's own timing.
+
+================================  ================  ================
+routed top                        top-11            top-13
+================================  ================  ================
+setup at SS after ECO             -111.0 ps         -137.5 ps
+failing endpoints                 34 (reset)        8 (tracker phase)
+setup TNS after ECO               -1,036 ps         -634.3 ps
+hold                              -1.9 ps (FF, SO)  +15.2 ps (ECO)
+router violations                 0                 0
+================================  ================  ================
 
 Not checked yet
 ---------------

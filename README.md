@@ -9,20 +9,21 @@ coefficient by LMS. A 1,024-point FFT with a peak search finds a new tone and
 seeds one of the two tone trackers. Firmware reaches the block over a 32-bit
 AHB-Lite port on a 400 MHz fabric clock.
 
-![Routed top level](runs/top_route.png)
+![Routed top level, run top-13](runs/top_route.png)
 
 The design is **not signed off**. The tile is hardened to GDS, LEF and
 Liberty and its `signoff run` gives SIGNOFF PASS (run tile-06, rebuilt and
 passed again from commit 157e9b7 with byte-identical views). The top reaches
-GDS, netlist, SPEF, LEF and Liberty through make since run top-11 (commit
-51abac0): routed with no marker, and its `signoff run` ran whole with 23
-checks passing, DRC and LVS among them. It fails on setup (-111.0 ps at SS,
-the reset into the input registers), hold (-1.9 ps), static drop on VSS
-(8.0%), port-register skew, clock pin slew at TT and 37 slew misses. The
-commits after 51abac0 address each of these causes (`runs/README.rst`,
-runs top-12 and top-13) and have not been routed to sign-off yet. What still
-fails is listed in `signoff/pending` and below. The RTL is frozen from
-commit 1e0902b.
+GDS, netlist, SPEF, LEF and Liberty through make. Run top-13 (commit
+bcfb631), pictured above, is routed with no violation and, after its ECO,
+misses setup only on eight phase registers of the two trackers (-137.5 ps
+at SS), the path that commit 5e714bf takes out of the phase add. Run top-14
+(commit 5e714bf) met the tree stage at -0.1 ps, but global routing detoured
+its clock in a more congested spine. The commits after it route the clock
+on M6 and M7 and reach far gate taps through repeaters, and are not yet
+routed to the end. The sign-off figures below are those of run top-11
+(commit 51abac0) unless a row names another run. What still fails is listed
+in `signoff/pending` and below. The RTL is frozen from commit 1e0902b.
 
 ## Targets and measured results
 
@@ -103,15 +104,23 @@ Open, each listed in `signoff/pending`:
   session.
 * Clock pin slew at TT under the trackers' gates is not addressed yet. The
   tree stage's estimate at SS sees no miss there.
-* Six drawn mutants survive the testbench, above the sign-off's bound but
-  without a test that catches them yet. In the tile: the reset of
-  `phase_product.low_sum_q` (24) and of `lms.step_valid_q` (29) held off.
-  At the top: bit 6 of the shift in the residual lane select (22), the
-  inverted last stage of the second interrupt toggle synchronizer (25), and
-  the reset values of `u_tracker_b.apply` (97) and `u_ctrl.u_bus.tw_request`
-  (110). Four of them change only a reset value, so a check of the first
-  cycles after a reset in mid-traffic is the likely test. None of the new
-  tests is written yet.
+* Four drawn mutants survive the testbench at the top and two in the tile,
+  above the sign-off's bound. A fifth at the top, the twiddle request reset
+  to 1 (110), is caught by the twiddle check that ends the `sram_rewrite`
+  run, from commit 5f10c09. Four
+  of the survivors cannot be seen at the ports, as read from the RTL: the
+  inverted last stage of the second interrupt toggle synchronizer (25) only
+  complements a toggle that is compared with its own delayed copy, and
+  neither is reset; `u_tracker_b.apply` reset to 1 (97) adds the step
+  registers, which are reset to zero in the same cycles; and the held-off
+  resets of the tile's `phase_product.low_sum_q` (24) and
+  `lms.step_valid_q` (29) are overwritten with zero or idle values before
+  the tile's reset of at least three cycles ends. Bit 6 of the residual
+  lane select's shift (22) is a real fault: it moves the index out of range,
+  which is unknown in four-state simulation and in synthesis, but the
+  two-state simulator that the mutant check uses keeps only the six index
+  bits that a 64-bit vector needs, so it computes the original values and no
+  test in this testbench can show it.
 * Cell counts are above the estimates. The tile is 36,453 cells at the
   smallest accepted table depth, because the multipliers, the 1,008-bit delay
   line that aligns sine and cosine with the residual, and the synchronous
