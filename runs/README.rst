@@ -959,12 +959,47 @@ hold                              -1.9 ps (FF, SO)  +15.2 ps (ECO)
 router violations                 0                 0
 ================================  ================  ================
 
+top-13's sign-off
+-----------------
+
+``signoff run signoff/hsc_top.toml -j 11`` ran whole on top-13 from the
+checkout of commit bcfb631, in 46 minutes, beside the own checks::
+
+   SIGNOFF FAIL hsc_top (not signed off): 23 passed; failed: routing, clocks,
+   levels, record; open: ir, slack, electrical
+
+Routing, clocks and levels fail only because that checkout's pending rows
+still named top-11's misses, which top-13 no longer has. Record fails
+because its figures differ from those recorded for top-11.
+
+=============================  ===============================  ===============================
+check                          top-11                           top-13
+=============================  ===============================  ===============================
+setup at SS                    -111.0 ps, 34 endpoints          -137.5 ps, 21 endpoints
+hold at SS and FF              -1.9 ps, 3 endpoints             passes (+15.2 ps)
+slew at SS                     37 pins, worst 404 ps            27 pins, worst 386 ps
+clock pin slew at TT           20 pins, worst 210 ps            passes
+port registers at SS           33 of 126 over 44 ps             pass
+static drop, VDD / VSS         1.9% / 8.0%                      1.92% / 2.08%
+DRC, LVS                       pass                             pass
+=============================  ===============================  ===============================
+
+The outer spine rails now carry their via stacks, and the worst VSS node
+moved to the SRAM column's south-east corner (u_fft.u_bank_a0). The own
+checks on top-13: scan shift through all nine chains passes, the
+four-state reset simulation of the netlists passes, and the SLVT share is
+20.2% in the tile, 7.6% in the top's own cells and 18.5% for the block.
+Flat timing reads -136.5 ps setup at SS on the trackers' phase and -10.3 ps
+hold at FF from ``u_config_spine.cfg_shift[12]`` into tile 3, in func and
+shift. The worst top-to-tile setup path is now -53.6 ps
+(``u_feeder_west.res_lane[0]`` into tile 0, -104.8 ps in top-11).
+
 Not checked yet
 ---------------
 
-No top with the commits after 51abac0 has been routed to the end. Their
-effect on static drop, slew, port-register skew, setup after extraction and
-the flat timing of the feeders is therefore measured only up to global
-route (top-12) or placement (top-13). Clock pin slew at TT under the
-trackers' gates is not addressed. The sign-off figures of top-11 stand in
+No top with the tracker's split phase add (5e714bf) has been routed. The
+clock on M6 and M7, the repeaters to far gate taps and the split of long
+clock leaves are measured only at the tree stage or at global route on
+top-14's database. Top-14's congestion in the spine between x = 240 and
+300 um is not yet explained. The sign-off figures of top-13 stand in
 ``signoff/pending``.

@@ -21,8 +21,10 @@ at SS), the path that commit 5e714bf takes out of the phase add. Run top-14
 (commit 5e714bf) met the tree stage at -0.1 ps, but global routing detoured
 its clock in a more congested spine. The commits after it route the clock
 on M6 and M7 and reach far gate taps through repeaters, and are not yet
-routed to the end. The sign-off figures below are those of run top-11
-(commit 51abac0) unless a row names another run. What still fails is listed
+routed to the end. Top-13's `signoff run`, run whole from its own
+checkout, passes 23 checks, clocks and DRC among them, and fails on setup
+(the trackers' phase), 27 slew pins, static drop on VSS (2.08% against 2.0%)
+and stale pending and record entries. What still fails is listed
 in `signoff/pending` and below. The RTL is frozen from commit 1e0902b.
 
 ## Targets and measured results
@@ -48,21 +50,21 @@ specification's uncertainty, on extracted parasitics after routing.
 | top aspect ratio | about 2 to 1 | 430.9 x 203.0 um, 2.12 to 1 | run top-06 |
 | tile setup at SS, 888.89 ps | slack at least 0 | +7.4 ps after a two-cell threshold-swap ECO (-0.7 ps before it) | tile sign-off, run tile-06 |
 | tile hold at SS and FF | slack at least 0 | +11.6 ps | tile sign-off, run tile-06 |
-| top setup and hold | slack at least 0 | -111.0 ps setup at SS (34 of 9,156 endpoints, the reset into the input registers), -1.7 ps hold at SS, -1.9 ps at FF; flat with the tiles -111.0 and -1.9 ps | top sign-off and flat timing, run top-11 (commit 51abac0) |
-| top register clock spread at SS | port registers within 44 ps of the mean | 279 to 636 ps, mean 533 ps; input registers 490 to 498 ps, output registers 576 to 583 ps (33 of 126 port registers over) | top sign-off, run top-11 |
+| top setup and hold | slack at least 0 | -137.5 ps setup at SS (21 of 9,456 endpoints, all phase bits of the trackers), hold passes; flat with the tiles -136.5 ps setup and -10.3 ps hold at FF | top sign-off and flat timing, run top-13 (commit bcfb631) |
+| top register clock spread | port registers within 44 ps of the mean, clock pin slew at most 60 ps at TT | both pass; mean arrival 489.7 ps at SS | top sign-off, run top-13 |
 | tile routing | no violation | 0 markers, 0 overflow | tile sign-off, run tile-05 |
-| top routing | no violation | 0 markers, 0 antenna violations, 0 overflow | run top-11 |
-| SLVT share | at most 28% | tile 20.2%, top's own 6.0%, whole block 18.3% | `make slvt-share`, runs tile-06, top-11 |
+| top routing | no violation | 0 markers, 0 overflow, DRC and LVS pass | runs top-11 and top-13 |
+| SLVT share | at most 28% | tile 20.2%, top's own 7.6%, whole block 18.5% | SLVT share script, runs tile-06, top-13 |
 | bit-slice registers on their sites | within one row, in bit order | 1,252 of 1,252 on the routed tile | run tile-05 |
-| static IR drop | 1.0% tile, 2.0% top | tile within 1.0%; top 1.9% on VDD and 8.0% on VSS with bumps every 50 um | sign-off of each level, run top-11 |
-| sign-off | SIGNOFF PASS at both levels | tile **SIGNOFF PASS** (28 checks, tile-06 rebuilt at commit 157e9b7); top FAIL: run whole on top-11, 23 checks pass, DRC and LVS among them, open on IR, slack, clocks and electrical | sign-off runs, figures in `runs/signoff.csv` |
+| static IR drop | 1.0% tile, 2.0% top | tile within 1.0%; top 1.92% on VDD and 2.08% on VSS with bumps every 50 um | sign-off of each level, run top-13 |
+| sign-off | SIGNOFF PASS at both levels | tile **SIGNOFF PASS** (28 checks, tile-06 rebuilt at commit 157e9b7); top FAIL: run whole on top-13, 23 checks pass, DRC, LVS and clocks among them, open on IR, slack and electrical | sign-off runs, figures in `runs/signoff.csv` |
 
 ## Closed and open
 
 Closed: specification, interface and review table (R1 to R17); the
 bit-exact reference model with its own self-test; the full RTL, frozen from
 commit 1e0902b; the self-checking testbench with twelve runs, which catches
-all but six of the mutants that sign-off draws (listed below); the hardened tile from RTL to
+all but five of the mutants that sign-off draws (listed below); the hardened tile from RTL to
 GDS, LEF and Liberty at SS, FF and TT, with a threshold-swap ECO stage and its
 own sign-off run giving SIGNOFF PASS (28 checks, among them DRC, LVS, IR,
 equivalence, crossings, gate-level simulation, power and mutants), rebuilt
@@ -76,36 +78,24 @@ seen to fail once on a broken input; `make signoff`; CI with coverage.
 
 Open, each listed in `signoff/pending`:
 
-* The top does not close. Its `signoff run` ran whole on run top-11 and
-  fails on setup (-111.0 ps at SS, 34 endpoints, all reached by the
-  synchronous reset), hold (-1.9 ps at FF, 3 endpoints), 37 slew misses
-  (loads of synthesis buffers that global-route repair left at 361 ps,
-  since setup repair ran last), the
-  clock (33 of 126 port registers beyond 44 ps of the mean, 29 of them the
-  east output registers, and 20 clock pins over the 60 ps slew at TT under
-  the trackers' clock gates) and static drop on VSS (8.0% against 2.0%,
-  on the spine's two outer rails, whose M5 straps stopped at the tiles'
-  halo). VDD drops 1.9%. Every other check passes, DRC, LVS, equivalence,
-  crossings, gate-level simulation, power and mutants among them. Flat
-  timing adds the phase broadcast into the westmost tile (-104.8 ps),
-  because synthesis merged the two feeders.
-* The commits after 51abac0 answer these causes: the reset synchronizer at
-  the spine centre with its tree rebuilt from placement (85cd470), the
-  spine's outer rails joined to the straps (11a3f2e and bcfb631) and slew
-  repaired after setup repair at global route (11a3f2e), the two feeders kept apart in synthesis
-  (b7be82a) and the port registers' clock leaves retapped by measurement
-  (fb96239). Run top-12 (85cd470) reached -8.4 ps at global route against
-  -36.6 ps for top-11, and its detailed route came to zero violations but
-  was not written, because its script was changed during the run. Run
-  top-13 (bcfb631) met placement within 3.4 ps, but its tree stage ended
-  at -41.0 ps, again on the input registers and a tracker phase register,
-  and the retap found no better tap for the output registers' leaves
-  (28 ps after the mean there). Its routing was started at the end of the
-  session.
-* Clock pin slew at TT under the trackers' gates is not addressed yet. The
-  tree stage's estimate at SS sees no miss there.
-* Four drawn mutants survive the testbench at the top and two in the tile,
-  above the sign-off's bound. A fifth at the top, the twiddle request reset
+* The top does not close. Its `signoff run` ran whole on run top-13
+  (commit bcfb631) and fails on setup (-137.5 ps at SS, 21 endpoints, all
+  phase bits of the two trackers behind the FFT's seed select), 27 slew pins
+  at SS (worst 386 ps), static drop on VSS (2.08% at the SRAM column's
+  south-east corner; VDD 1.92%) and on pending and record entries that
+  top-11's figures left behind. Clocks, hold, DRC, LVS, equivalence,
+  crossings, gate-level simulation, power and mutants pass. Flat timing adds
+  -10.3 ps of hold at FF from the configuration spine into tile 3. The own
+  scan shift, four-state reset and SLVT share checks pass on top-13.
+* Commit 5e714bf selects the tracker's phase step after the add. Its run
+  top-14 met the tree stage at -0.1 ps, but its placement is more congested
+  in the spine, global routing detoured the clock there, and a gate retap
+  without repeaters left the FFT's clock 320 ps late (`runs/README.rst`).
+  Commits ccb9e19 and 9115262 route the clock on M6 and M7, reach far gate
+  taps through repeaters and split clock leaves over 40 um. None of this is
+  routed to the end yet.
+* Three drawn mutants survive the testbench at the top and two in the tile,
+  above the sign-off's bound. A fourth at the top, the twiddle request reset
   to 1 (110), is caught by the twiddle check that ends the `sram_rewrite`
   run, from commit 5f10c09. Four
   of the survivors cannot be seen at the ports, as read from the RTL: the
