@@ -294,6 +294,7 @@ foreach entry $sram_clocks {
 # saw none. In top-14's tree the longest leaf reached 73 um, under the
 # snapshot writer's gate.
 split_far_leaves $block $clock_buffers 40.0
+retime_tree
 
 repair_clock_nets
 detailed_placement

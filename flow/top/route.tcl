@@ -1,66 +1,18 @@
-# Top routing
+# Top detailed routing
 source [file dirname [file normalize [info script]]]/../common/openroad.tcl
 source [file dirname [file normalize [info script]]]/settings.tcl
 
 set report_dir $::env(HSC_REPORTS)
 
+# Read the globally routed database, guides included
 read_libraries
 read_macro_libraries
 read_db $::env(HSC_IN)
 set_design_rules $top_signal_layer
 set_routing_layers -signal M2-$top_signal_layer -clock M6-$top_signal_layer
-set_wire_rc -clock -layer M6
-set block [ord::get_db_block]
-estimate_parasitics -placement
-set ::clock_tree_built 1
-read_constraints
-
-# Route globally on M2 to M7
-# With the common 25% capacity reserve the spine had not cleared its
-# overflow after 26 congestion iterations (35 minutes). The top's signal
-# layers are 23% used overall, so 12% is reserved, with which global routing
-# ended without overflow in two minutes.
-set_global_routing_layer_adjustment M2-$top_signal_layer 0.12
-global_route -congestion_iterations 50 -verbose \
-  -congestion_report_file [file join $report_dir congestion_route.rpt]
-estimate_parasitics -global_routing
-report_worst_slack -max -digits 1
-report_worst_slack -min -digits 1
-
-# Repair with the routes' parasitics
-# The routed top read about 100 ps worse in setup, 15 ps worse in hold and
-# had 315 slew misses against this estimate (run top-06), since detailed
-# routes in the spine detour around its crowded rows. Repair here keeps
-# margins for that, and the ECO stage takes what is left of setup. With
-# 20 ps of hold margin, repair met 2,330 endpoints and legalized after every
-# few dozen buffers, 4.5 minutes a round (run top-08), so hold keeps 15 ps.
-repair_design -slew_margin 20 -cap_margin 20
-repair_timing -setup -setup_margin 40 -repair_tns 100
-
-# Repair the slew that setup repair left
-# Setup repair removed buffers from the residual broadcast, whose inverter
-# then drove all eight tiles, 88.5 fF with a slew of 1,356 ps (run top-11).
-repair_design -slew_margin 20 -cap_margin 20
-repair_timing -hold -hold_margin 15 -repair_tns 100
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -congestion_report_file [file join $report_dir congestion_route_repair.rpt]
-check_placement -verbose
-estimate_parasitics -global_routing
-
-# Report timing at global route, both corners
-set timing [file join $report_dir timing_grt.txt]
-set handle [open $timing w]
-foreach corner $flow_corners {
-  puts $handle [format "%-6s setup_wns %.1f  setup_tns %.1f  hold_wns %.1f" $corner \
-    [worst_slack -max -scene $corner] [total_negative_slack -max -scene $corner] [worst_slack -min -scene $corner]]
+if {![grt::have_routes]} {
+  error "no global routes in $::env(HSC_IN)"
 }
-close $handle
-report_checks -path_delay max -scenes slow -group_path_count 10 -format end -digits 1 >> $timing
-report_checks -path_delay max -scenes slow -fields {fanout capacitance slew} -digits 1 >> $timing
-report_checks -path_delay min -scenes fast -group_path_count 10 -format end -digits 1 >> $timing
-report_check_types -max_slew -max_capacitance -max_fanout -violators >> $timing
-puts [exec head -n 30 $timing]
 
 # Fill every row, in both flavours
 set fillers {}

@@ -116,8 +116,9 @@ TILE_GDS ?= $(TILE_DIR)/final.gds
 TOP_VIEWS_SDC := constraints/hsc_top_views.sdc
 TOP_SPEF := $(TOP_DIR)/final.spef
 
-.PHONY: top-cts top-route top-final top-views
+.PHONY: top-cts top-grt top-route top-final top-views
 top-cts: $(TOP_DIR)/4_cts.odb
+top-grt: $(TOP_DIR)/5_grt.odb
 top-route: $(TOP_DIR)/5_route.odb
 top-final: $(TOP_DIR)/final.odb $(TOP_DIR)/final.gds
 top-views: $(TOP_DIR)/$(TOP).lef $(TOP_DIR)/$(TOP)_ss.lib $(TOP_DIR)/$(TOP)_ff.lib
@@ -131,15 +132,25 @@ $(TOP_DIR)/4_cts.odb: $(TOP_STAMPS)/cts
 	@$(TOP_ENV) HSC_IN=$(TOP_DIR)/3_place.odb HSC_OUT=$@ \
 	  $(RUN_STAGE) cts $(TOP_LOGS)/6_cts.log $(OPENROAD) -no_init -exit flow/top/cts.tcl
 
-# Global and detailed routing, fill
-$(TOP_STAMPS)/route: FORCE $(TOP_DIR)/4_cts.odb
-	@$(STAMP) $@ $(TOP_DIR)/4_cts.odb $(TILE_VIEWS) flow/top/route.tcl $(TOP_TCL) $(TOP_SDC) -- \
+# Global routing and repair with its parasitics
+$(TOP_STAMPS)/grt: FORCE $(TOP_DIR)/4_cts.odb
+	@$(STAMP) $@ $(TOP_DIR)/4_cts.odb $(TILE_VIEWS) flow/top/grt.tcl $(TOP_TCL) $(TOP_SDC) -- \
+	  "threads=$(TOP_THREADS)" "openroad=$(OPENROAD_VERSION)"
+
+$(TOP_DIR)/5_grt.odb: $(TOP_STAMPS)/grt
+	@$(TOP_ENV) HSC_IN=$(TOP_DIR)/4_cts.odb HSC_OUT=$@ \
+	  $(RUN_STAGE) grt $(TOP_LOGS)/7_grt.log $(OPENROAD) -no_init -exit flow/top/grt.tcl
+	@grep -E "^Total  |GRT-0018|^slow|^fast" $(TOP_LOGS)/7_grt.log | tail -n 4
+
+# Fill and detailed routing
+$(TOP_STAMPS)/route: FORCE $(TOP_DIR)/5_grt.odb
+	@$(STAMP) $@ $(TOP_DIR)/5_grt.odb flow/top/route.tcl $(TOP_TCL) -- \
 	  "threads=$(TOP_THREADS)" "openroad=$(OPENROAD_VERSION)"
 
 $(TOP_DIR)/5_route.odb: $(TOP_STAMPS)/route
-	@$(TOP_ENV) HSC_IN=$(TOP_DIR)/4_cts.odb HSC_OUT=$@ \
+	@$(TOP_ENV) HSC_IN=$(TOP_DIR)/5_grt.odb HSC_OUT=$@ \
 	  $(RUN_STAGE) route $(TOP_LOGS)/7_route.log $(OPENROAD) -no_init -exit flow/top/route.tcl
-	@grep -E "GRT-0096|^Total|DRT-0199|router_violations" $(TOP_LOGS)/7_route.log | tail -n 8
+	@grep -E "^Total|DRT-0199|router_violations" $(TOP_LOGS)/7_route.log | tail -n 6
 
 # Timing ECO on the routed database, threshold swaps only
 .PHONY: top-eco
