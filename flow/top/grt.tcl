@@ -8,14 +8,17 @@ read_libraries
 read_macro_libraries
 read_db $::env(HSC_IN)
 set_design_rules $top_signal_layer
-set_routing_layers -signal M2-$top_signal_layer -clock M6-$top_signal_layer
-set_wire_rc -clock -layer M6
+set_wire_rc -clock -layer M5
 set block [ord::get_db_block]
 estimate_parasitics -placement
 set ::clock_tree_built 1
 read_constraints
 
-# Route globally on M2 to M7
+# Route globally on M2 to M7, clocks from M4
+# With clocks held to M6 and M7, top-13's tree database read -649.0 ps
+# before repair against -148.2 ps from M4, after 24 congestion rounds
+# against 10, since the clock took the spine's M6 tracks and signals into
+# the tiles went round the tile rows.
 # With the common 25% capacity reserve the spine had not cleared its
 # overflow after 26 congestion iterations (35 minutes). The top's signal
 # layers are 23% used overall, so 12% is reserved, with which global routing

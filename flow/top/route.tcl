@@ -9,7 +9,6 @@ read_libraries
 read_macro_libraries
 read_db $::env(HSC_IN)
 set_design_rules $top_signal_layer
-set_routing_layers -signal M2-$top_signal_layer -clock M6-$top_signal_layer
 if {![grt::have_routes]} {
   error "no global routes in $::env(HSC_IN)"
 }
