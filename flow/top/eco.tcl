@@ -25,6 +25,15 @@ report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -digits 1
 
+# Swap the drivers of pins over their slew limit
+# Top-13's routed top had 27 pins over the 320 ps limit at SS, worst 386 ps
+# at the far end of long spine nets. Swapping their LVT drivers left 10 on
+# that database, all behind SLVT drivers already.
+swap_slew_drivers 3
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_check_types -max_slew -violators > [file join $report_dir slew_eco.txt]
+
 # List the worst endpoints after the swaps
 report_checks -path_delay max -scenes slow -group_path_count 10 -format end -digits 1 \
   > [file join $report_dir timing_eco.txt]
