@@ -226,6 +226,45 @@ proc fast_arrival_ps {pin_name} {
   set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
   return [expr {[dict get $times clk fast] * 1e12}]
 }
+proc tap_buffer {taps buffer sink target target_fast} {
+  lassign [[sta::sta_to_db_pin [get_pins $sink]] getAvgXY] found pin_x pin_y
+  set buffer_input [$buffer findITerm A]
+  set ranked {}
+  foreach tap $taps {
+    lassign $tap net arrival
+    if {$arrival > $target - 30.0 || $arrival < $target - 200.0} {
+      continue
+    }
+    lassign [[[$net getFirstOutput] getInst] getLocation] x y
+    lappend ranked [list $net [expr {abs($x - $pin_x) + abs($y - $pin_y)}]]
+  }
+  set best ""
+  set best_error 1e30
+  foreach candidate [lrange [lsort -real -index 1 $ranked] 0 7] {
+    set net [lindex $candidate 0]
+    if {[$buffer_input getNet] ne "NULL"} {
+      $buffer_input disconnect
+    }
+    $buffer_input connect $net
+    retime_tree
+    set trial [expr {[clock_arrival_ps $sink] - $target}]
+    set fast_error [expr {[fast_arrival_ps $sink] - $target_fast}]
+    if {abs($fast_error) > abs($trial)} {
+      set trial $fast_error
+    }
+    if {abs($trial) < abs($best_error)} {
+      set best $net
+      set best_error $trial
+    }
+  }
+  if {$best eq ""} {
+    error "no tree net for the clock of $sink"
+  }
+  $buffer_input disconnect
+  $buffer_input connect $best
+  retime_tree
+  return [list $best $best_error]
+}
 set fast_times {}
 dict for {pin corners} [dict get [::clock_arrival::latencies] clk] {
   if {![dict exists $behind [plain_name [get_full_name [$pin instance]]]]} {
@@ -247,45 +286,47 @@ foreach entry $sram_clocks {
   $pin connect $clock_net
   $buffer setLocation [expr {[[$sram getBBox] xMin] - round(4.0 * $dbu)}] $pin_y
   $buffer setPlacementStatus PLACED
-  set buffer_input [$buffer findITerm A]
-  set ranked {}
-  foreach tap $taps {
-    lassign $tap net arrival
-    if {$arrival > $free_mean - 30.0 || $arrival < $free_mean - 200.0} {
-      continue
-    }
-    lassign [[[$net getFirstOutput] getInst] getLocation] x y
-    lappend ranked [list $net [expr {abs($x - $pin_x) + abs($y - $pin_y)}]]
-  }
-  set best ""
-  set best_error 1e30
-  foreach candidate [lrange [lsort -real -index 1 $ranked] 0 7] {
-    set net [lindex $candidate 0]
-    if {[$buffer_input getNet] ne "NULL"} {
-      $buffer_input disconnect
-    }
-    $buffer_input connect $net
-    retime_tree
-    set trial [expr {[clock_arrival_ps "[$sram getName]/clk"] - $free_mean}]
-    set fast_error [expr {[fast_arrival_ps "[$sram getName]/clk"] - $fast_mean}]
-    if {abs($fast_error) > abs($trial)} {
-      set trial $fast_error
-    }
-    if {abs($trial) < abs($best_error)} {
-      set best $net
-      set best_error $trial
-    }
-  }
-  if {$best eq ""} {
-    error "no tree net for the clock of [$sram getName]"
-  }
-  $buffer_input disconnect
-  $buffer_input connect $best
-  retime_tree
+  lassign [tap_buffer $taps $buffer "[$sram getName]/clk" $free_mean $fast_mean] best best_error
   puts [format "Clock tree: %s by %s on %s, at most %.1f ps off the mean at SS and FF" [$sram getName] \
     [$buffer getName] [$best getName] $best_error]
   incr index
 }
+
+# Drive each tile's clock from a buffer beside its pin
+# The tiles shared leaves of up to 197 um, and the routed top-13 delivered
+# 332 ps of clock slew at SS to tiles 1 and 3. The tile's timing view is
+# scalar, taken at a sharp clock edge, so flat timing then found the tile's
+# own tree later than the view says and 10.3 ps of hold missing into tile 3.
+# Each tile keeps the arrival that the tree gave its pin, at SS and FF, now
+# from a buffer in the spine beside the pin.
+set tile_buffer_master [[ord::get_db] findMaster BUFx8_ASAP7_75t_L]
+foreach inst [macros_of $block $tile_master] {
+  set tile [$inst getName]
+  set pin [$inst findITerm clk]
+  set target [clock_arrival_ps $tile/clk]
+  set target_fast [fast_arrival_ps $tile/clk]
+  lassign [$pin getAvgXY] found pin_x pin_y
+  set box [$inst getBBox]
+  set height [$tile_buffer_master getHeight]
+  if {$pin_y > ([$box yMin] + [$box yMax]) / 2} {
+    set buffer_y [expr {[$box yMax] + round(1.0 * $dbu)}]
+  } else {
+    set buffer_y [expr {[$box yMin] - round(1.0 * $dbu) - $height}]
+  }
+  set buffer [odb::dbInst_create $block $tile_buffer_master tile_clock_buffer_[string range $tile 6 end]]
+  set clock_net [odb::dbNet_create $block tile_clock_[string range $tile 6 end]]
+  $clock_net setSigType CLOCK
+  $pin disconnect
+  [$buffer findITerm Y] connect $clock_net
+  $pin connect $clock_net
+  $buffer setLocation $pin_x $buffer_y
+  $buffer setPlacementStatus PLACED
+  lassign [tap_buffer $taps $buffer $tile/clk $target $target_fast] best best_error
+  puts [format "Clock tree: %s by %s on %s, %.1f ps off its tree arrival at SS and FF" $tile \
+    [$buffer getName] [$best getName] $best_error]
+}
+detailed_placement
+retime_tree
 
 # Split the leaves that reach registers far from their buffer
 # Sink clustering left leaves whose registers lay up to 98 um from their
