@@ -20,10 +20,12 @@ read_constraints
 # against 10, since the clock took the spine's M6 tracks and signals into
 # the tiles went round the tile rows.
 # With the common 25% capacity reserve the spine had not cleared its
-# overflow after 26 congestion iterations (35 minutes). The top's signal
-# layers are 23% used overall, so 12% is reserved, with which global routing
-# ended without overflow in two minutes.
-set_global_routing_layer_adjustment M2-$top_signal_layer 0.12
+# overflow after 26 congestion iterations (35 minutes), and with 12% the
+# tree database of top-15 took 28 rounds, sending short spine nets on
+# detours of up to 16 times their bounding box (-1,216.8 ps before repair).
+# The signal layers are 23% used overall and the spine's M4 is the layer
+# that overflows, so 5% is reserved: 6 rounds, 577,986 um, -169.0 ps.
+set_global_routing_layer_adjustment M2-$top_signal_layer 0.05
 global_route -congestion_iterations 50 -verbose \
   -congestion_report_file [file join $report_dir congestion_route.rpt]
 estimate_parasitics -global_routing
