@@ -13,11 +13,10 @@ read_constraints
 set_design_rules $top_signal_layer
 set block [ord::get_db_block]
 
-# Route the clock on M6 and M7 and estimate it on M6
-# On M4 and M5 the clock shared the spine with the tile buses, and global
-# routing detoured it: a level-1 net between two buffers 46 um apart took
-# 118 guides up to the die's north edge and 301 ps (top-14). On M6 and M7
-# no clock net took more than 3.4 times its bounding box in guides.
+# Estimate the clock on M6
+# Global routing lets the clock use M4 and up (grt.tcl). Held to M6 and M7
+# there, it took the spine's horizontal tracks from the tile buses, and
+# top-13's tree database read -649.0 ps before repair against -148.2 ps.
 set_routing_layers -signal M2-$top_signal_layer -clock M6-$top_signal_layer
 set_wire_rc -clock -layer M6
 
