@@ -17,14 +17,14 @@ passed again from commit 157e9b7 with byte-identical views). The top reaches
 GDS, netlist, SPEF, LEF and Liberty through make. Run top-13 (commit
 bcfb631), pictured above, is routed with no violation and, after its ECO,
 misses setup only on eight phase registers of the two trackers (-137.5 ps
-at SS), the path that commit 5e714bf takes out of the phase add. Run top-14
-(commit 5e714bf) met the tree stage at -0.1 ps, but global routing detoured
-its clock in a more congested spine. The commits after it route the clock
-on M6 and M7 and reach far gate taps through repeaters, and are not yet
-routed to the end. Top-13's `signoff run`, run whole from its own
-checkout, passes 23 checks, clocks and DRC among them, and fails on setup
-(the trackers' phase), 27 slew pins, static drop on VSS (2.08% against 2.0%)
-and stale pending and record entries. What still fails is listed
+at SS), the path that commit 5e714bf takes out of the phase add. Its
+`signoff run`, run whole from its own checkout, passes 23 checks, clocks and
+DRC among them, and fails on setup (the trackers' phase), 27 slew pins,
+static drop on VSS (2.08% against 2.0%) and stale pending and record
+entries. Run top-16 (commits 454231f and acf69ef) carries the split phase
+add, a buffer at each tile's clock pin and a 5% global-routing reserve, and
+met global route at +22.6 ps setup and +15.3 ps hold with no overflow. It
+is in detailed routing and not yet signed off. What still fails is listed
 in `signoff/pending` and below. The RTL is frozen from commit 1e0902b.
 
 ## Targets and measured results
@@ -85,15 +85,19 @@ Open, each listed in `signoff/pending`:
   south-east corner; VDD 1.92%) and on pending and record entries that
   top-11's figures left behind. Clocks, hold, DRC, LVS, equivalence,
   crossings, gate-level simulation, power and mutants pass. Flat timing adds
-  -10.3 ps of hold at FF from the configuration spine into tile 3. The own
-  scan shift, four-state reset and SLVT share checks pass on top-13.
-* Commit 5e714bf selects the tracker's phase step after the add. Its run
-  top-14 met the tree stage at -0.1 ps, but its placement is more congested
-  in the spine, global routing detoured the clock there, and a gate retap
-  without repeaters left the FFT's clock 320 ps late (`runs/README.rst`).
-  Commits ccb9e19 and 9115262 route the clock on M6 and M7, reach far gate
-  taps through repeaters and split clock leaves over 40 um. None of this is
-  routed to the end yet.
+  -10.3 ps of hold at FF from the configuration spine into tile 3, where
+  the tile's clock pin had 332 ps of slew at SS. The own scan shift,
+  four-state reset and SLVT share checks pass on top-13.
+* Commit 5e714bf selects the tracker's phase step after the add. Its
+  placement needed 28 congestion rounds at global route with the old 12%
+  reserve (run top-15, -1,216.8 ps before repair). With a 5% reserve, the
+  clock from M4 again rather than M6 and M7 only, and a buffer beside each
+  tile's clock pin, run top-16 met global route at +22.6 ps setup and
+  +15.3 ps hold. It is not yet routed to the end.
+* Static drop on VSS (2.08% on top-13) lies mostly in the spread of each
+  bump's current through the M8 and M9 mesh. Wider M8 and M9 straps or
+  wider M7 straps each bring it under 2% in a resistance trial on top-13's
+  database (`runs/README.rst`); neither is in the grid yet.
 * Three drawn mutants survive the testbench at the top and two in the tile,
   above the sign-off's bound. A fourth at the top, the twiddle request reset
   to 1 (110), is caught by the twiddle check that ends the `sram_rewrite`
@@ -138,7 +142,7 @@ It takes about 20 minutes on 15 cores. Other targets:
 |---|---|
 | `make signoff` | both levels to GDS and views, then `signoff run` of each level and every own check below (several hours) |
 | `make tile tile-cts tile-route tile-final tile-views` | tile from RTL to GDS, LEF and Liberty at SS and FF in `build/hsc_tile/` |
-| `make top top-cts top-route top-final top-views` | top from RTL to GDS, netlist, SPEF, LEF and Liberty in `build/hsc_top/` (needs the tile's views) |
+| `make top top-cts top-grt top-route top-final top-views` | top from RTL to GDS, netlist, SPEF, LEF and Liberty in `build/hsc_top/` (needs the tile's views), global routing saved apart from detailed routing |
 | `make floorplan-check` | utilization, pin sides, orientation, channels, keep-outs and layers of both levels |
 | `make tile-bitslice-final` | bit-slice rule on the routed tile |
 | `make scan-sim` | scan shift through every chain of the routed tile and top |
