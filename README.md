@@ -23,8 +23,9 @@ DRC among them, and fails on setup (the trackers' phase), 27 slew pins,
 static drop on VSS (2.08% against 2.0%) and stale pending and record
 entries. Run top-16 (commits 454231f and acf69ef) carries the split phase
 add, a buffer at each tile's clock pin and a 5% global-routing reserve, and
-met global route at +22.6 ps setup and +15.3 ps hold with no overflow. It
-is in detailed routing and not yet signed off. What still fails is listed
+met global route at +22.6 ps setup and +15.3 ps hold with no overflow. Its
+detailed routing converges slowly (41 violations after round 14) and it is
+not signed off. What still fails is listed
 in `signoff/pending` and below. The RTL is frozen from commit 1e0902b.
 
 ## Targets and measured results
@@ -93,7 +94,9 @@ Open, each listed in `signoff/pending`:
   reserve (run top-15, -1,216.8 ps before repair). With a 5% reserve, the
   clock from M4 again rather than M6 and M7 only, and a buffer beside each
   tile's clock pin, run top-16 met global route at +22.6 ps setup and
-  +15.3 ps hold. It is not yet routed to the end.
+  +15.3 ps hold. Its detailed routing had 41 violations left after round
+  14, on the pin-access layers M2 to M4, where top-13 reached none after
+  round 9 with a 12% reserve.
 * Static drop on VSS (2.08% on top-13) lies mostly in the spread of each
   bump's current through the M8 and M9 mesh. Wider M8 and M9 straps or
   wider M7 straps each bring it under 2% in a resistance trial on top-13's
