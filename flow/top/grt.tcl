@@ -24,8 +24,13 @@ read_constraints
 # tree database of top-15 took 28 rounds, sending short spine nets on
 # detours of up to 16 times their bounding box (-1,216.8 ps before repair).
 # The signal layers are 23% used overall and the spine's M4 is the layer
-# that overflows, so 5% is reserved: 6 rounds, 577,986 um, -169.0 ps.
+# that overflows, so 5% is reserved from M4 up: 6 rounds, 577,986 um,
+# -169.0 ps with 5% on every layer. With 5% on M2 and M3 too, detailed
+# routing of top-16 still had 41 violations on the pin-access layers after
+# round 14, where top-13 with 12% had none after round 9, so M2 and M3 keep
+# 12% (10 rounds, -142.1 ps on top-16's tree database).
 set_global_routing_layer_adjustment M2-$top_signal_layer 0.05
+set_global_routing_layer_adjustment M2-M3 0.12
 global_route -congestion_iterations 50 -verbose \
   -congestion_report_file [file join $report_dir congestion_route.rpt]
 estimate_parasitics -global_routing
