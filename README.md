@@ -24,8 +24,8 @@ static drop on VSS (2.08% against 2.0%) and stale pending and record
 entries. Run top-16 (commits 454231f and acf69ef) carries the split phase
 add, a buffer at each tile's clock pin and a 5% global-routing reserve, and
 met global route at +22.6 ps setup and +15.3 ps hold with no overflow. Its
-detailed routing converges slowly (41 violations after round 14) and it is
-not signed off. What still fails is listed
+detailed routing was stopped with 31 violations after round 16 (4.5 hours),
+so it is not signed off. What still fails is listed
 in `signoff/pending` and below. The RTL is frozen from commit 1e0902b.
 
 ## Targets and measured results
@@ -94,9 +94,10 @@ Open, each listed in `signoff/pending`:
   reserve (run top-15, -1,216.8 ps before repair). With a 5% reserve, the
   clock from M4 again rather than M6 and M7 only, and a buffer beside each
   tile's clock pin, run top-16 met global route at +22.6 ps setup and
-  +15.3 ps hold. Its detailed routing had 41 violations left after round
-  14, on the pin-access layers M2 to M4, where top-13 reached none after
-  round 9 with a 12% reserve.
+  +15.3 ps hold. Its detailed routing was stopped with 31 violations on
+  the pin-access layers M2 to M4 after round 16, where top-13 reached none
+  after round 9 with a 12% reserve everywhere. From commit 9abe220 M2 and
+  M3 keep 12%; that reserve is tried only at global route.
 * Static drop on VSS (2.08% on top-13) lies mostly in the spread of each
   bump's current through the M8 and M9 mesh. Wider M8 and M9 straps or
   wider M7 straps each bring it under 2% in a resistance trial on top-13's
