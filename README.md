@@ -97,7 +97,8 @@ Open, each listed in `signoff/pending`:
   +15.3 ps hold. Its detailed routing was stopped with 31 violations on
   the pin-access layers M2 to M4 after round 16, where top-13 reached none
   after round 9 with a 12% reserve everywhere. From commit 9abe220 M2 and
-  M3 keep 12%; that reserve is tried only at global route.
+  M3 keep 12%: run top-17 met global route at +5.5 ps setup and +14.9 ps
+  hold with it and has not been routed in detail.
 * Static drop on VSS (2.08% on top-13) lies mostly in the spread of each
   bump's current through the M8 and M9 mesh. Wider M8 and M9 straps or
   wider M7 straps each bring it under 2% in a resistance trial on top-13's
