@@ -165,13 +165,26 @@ $(TOP_DIR)/5_1_eco.odb: $(TOP_STAMPS)/eco
 	  $(RUN_STAGE) eco $(TOP_LOGS)/7a_eco.log $(OPENROAD) -no_init -exit flow/top/eco.tcl
 	@grep -E "^ECO: round|ECO: .* cells" $(TOP_LOGS)/7a_eco.log
 
+# Supply mesh in line with the bumps, on the routed database
+.PHONY: top-mesh
+top-mesh: $(TOP_DIR)/5_2_mesh.odb
+
+$(TOP_STAMPS)/mesh: FORCE $(TOP_DIR)/5_1_eco.odb
+	@$(STAMP) $@ $(TOP_DIR)/5_1_eco.odb flow/top/mesh.tcl $(COMMON_TCL) -- \
+	  "threads=$(TOP_THREADS)" "openroad=$(OPENROAD_VERSION)"
+
+$(TOP_DIR)/5_2_mesh.odb: $(TOP_STAMPS)/mesh
+	@$(TOP_ENV) HSC_IN=$(TOP_DIR)/5_1_eco.odb HSC_OUT=$@ \
+	  $(RUN_STAGE) mesh $(TOP_LOGS)/7b_mesh.log $(OPENROAD) -no_init -exit flow/top/mesh.tcl
+	@grep -E "^Mesh:|PSM-0040" $(TOP_LOGS)/7b_mesh.log
+
 # Final database, GDS with the tiles, netlist and parasitics
-$(TOP_STAMPS)/final: FORCE $(TOP_DIR)/5_1_eco.odb
-	@$(STAMP) $@ $(TOP_DIR)/5_1_eco.odb $(TILE_VIEWS) $(TILE_GDS) flow/top/finish.tcl $(TOP_TCL) $(TOP_SDC) -- \
+$(TOP_STAMPS)/final: FORCE $(TOP_DIR)/5_2_mesh.odb
+	@$(STAMP) $@ $(TOP_DIR)/5_2_mesh.odb $(TILE_VIEWS) $(TILE_GDS) flow/top/finish.tcl $(TOP_TCL) $(TOP_SDC) -- \
 	  "threads=$(TOP_THREADS)" "openroad=$(OPENROAD_VERSION)" "klayout=$(shell klayout -v)"
 
 $(TOP_DIR)/final.odb: $(TOP_STAMPS)/final
-	@$(TOP_ENV) HSC_TILE_GDS=$(TILE_GDS) HSC_IN=$(TOP_DIR)/5_1_eco.odb HSC_OUT=$@ HSC_GDS=$(TOP_DIR)/final.gds \
+	@$(TOP_ENV) HSC_TILE_GDS=$(TILE_GDS) HSC_IN=$(TOP_DIR)/5_2_mesh.odb HSC_OUT=$@ HSC_GDS=$(TOP_DIR)/final.gds \
 	  $(RUN_STAGE) final $(TOP_LOGS)/8_final.log $(OPENROAD) -no_init -exit flow/top/finish.tcl
 
 $(TOP_DIR)/final.gds $(TOP_DIR)/final.v $(TOP_SPEF): $(TOP_DIR)/final.odb ;
@@ -195,7 +208,7 @@ $(TOP_DIR)/$(TOP)_ff.lib: $(TOP_STAMPS)/views
 	@$(TOP_VIEWS_ENV) HSC_CORNER=fast HSC_LIB=$@ \
 	  $(RUN_STAGE) views-ff $(TOP_LOGS)/11_views_ff.log $(OPENROAD) -no_init -exit flow/top/views.tcl
 
-# Supply feed points for the top's sign-off, from its power grid
+# Supply feed points for the top's sign-off, from its final mesh
 .PHONY: bump-sources
-bump-sources: $(TOP_DIR)/2_pdn.odb
+bump-sources: $(TOP_DIR)/5_2_mesh.odb
 	@HSC_IN=$< HSC_OUT=signoff/hsc_top_power.toml $(OPENROAD) -no_init -exit scripts/bump_sources.tcl
