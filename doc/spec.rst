@@ -612,10 +612,12 @@ sign-off run under the sustained workload at its M6 supply pins, with 3 mW for
 each SRAM.
 
 The top's M7 straps run in pairs every 5.4 um, so that each of the tiles' M6
-pins is reached every 5.4 um. The M8 and M9 mesh is made of 1.6 um straps,
-one pair every 5.28 um, which covers about 60% of each layer. Both layers
-are resistive enough that each bump's current must spread over many straps.
-With one pair every 21.6 um the top dropped 6.3% on VDD and 8.5% on VSS (run
-top-06).
-Straps stay at 1.6 um because wider ones need two cuts and the deck allows at
-most 2 um.
+pins is reached every 5.4 um. The M8 and M9 mesh is drawn in line with the
+bump array once the top is routed. M8 has 1.74 um straps, one pair every
+50/9 um, so that each rail's bump rows lie on its own straps and every bump
+sits on a crossing of its rail. M9 has 2 um straps, one pair every 6.08 um.
+All of a bump's current runs along its M9 strap to the first crossing before
+it spreads, so the crossing under the bump matters more than the width of
+the straps. Straps longer than 1 um need 1 um between them, and the deck
+allows at most 2 um of width. With one pair every 21.6 um the top dropped
+6.3% on VDD and 8.5% on VSS (run top-06).
