@@ -25,7 +25,10 @@ entries. Run top-16 (commits 454231f and acf69ef) carries the split phase
 add, a buffer at each tile's clock pin and a 5% global-routing reserve, and
 met global route at +22.6 ps setup and +15.3 ps hold with no overflow. Its
 detailed routing was stopped with 31 violations after round 16 (4.5 hours),
-so it is not signed off. What still fails is listed
+and run top-17, with more global-routing reserve on M2 and M3, routes in
+detail almost as slowly, so neither is signed off. The mesh stage of commit
+fa95be4 brings the static drop on top-13's database to 1.60% on VDD and
+1.72% on VSS (`signoff run --only ir`). What still fails is listed
 in `signoff/pending` and below. The RTL is frozen from commit 1e0902b.
 
 ## Targets and measured results
@@ -57,7 +60,7 @@ specification's uncertainty, on extracted parasitics after routing.
 | top routing | no violation | 0 markers, 0 overflow, DRC and LVS pass | runs top-11 and top-13 |
 | SLVT share | at most 28% | tile 20.2%, top's own 7.6%, whole block 18.5% | SLVT share script, runs tile-06, top-13 |
 | bit-slice registers on their sites | within one row, in bit order | 1,252 of 1,252 on the routed tile | run tile-05 |
-| static IR drop | 1.0% tile, 2.0% top | tile within 1.0%; top 1.92% on VDD and 2.08% on VSS with bumps every 50 um | sign-off of each level, run top-13 |
+| static IR drop | 1.0% tile, 2.0% top | tile within 1.0%; top 1.92% on VDD and 2.08% on VSS with bumps every 50 um (run top-13); 1.60% and 1.72% on top-13's database with the mesh stage of commit fa95be4 | sign-off of each level; `signoff run --only ir` for the mesh stage |
 | sign-off | SIGNOFF PASS at both levels | tile **SIGNOFF PASS** (28 checks, tile-06 rebuilt at commit 157e9b7); top FAIL: run whole on top-13, 23 checks pass, DRC, LVS and clocks among them, open on IR, slack and electrical | sign-off runs, figures in `runs/signoff.csv` |
 
 ## Closed and open
@@ -98,11 +101,17 @@ Open, each listed in `signoff/pending`:
   the pin-access layers M2 to M4 after round 16, where top-13 reached none
   after round 9 with a 12% reserve everywhere. From commit 9abe220 M2 and
   M3 keep 12%: run top-17 met global route at +5.5 ps setup and +14.9 ps
-  hold with it and has not been routed in detail.
-* Static drop on VSS (2.08% on top-13) lies mostly in the spread of each
-  bump's current through the M8 and M9 mesh. Wider M8 and M9 straps or
-  wider M7 straps each bring it under 2% in a resistance trial on top-13's
-  database (`runs/README.rst`); neither is in the grid yet.
+  hold with it. Its detailed routing converges almost as slowly as
+  top-16's (35 violations after round 13, about 4 hours, M2 and M3 shorts
+  and end-of-line keep-outs), so the reserve is not the cause, and top-17
+  has not reached the ECO, mesh and sign-off stages.
+* Static drop on VSS read 2.08% on top-13. Most of it was the few microns
+  of M9 strap between each bump and the first M8 crossing of its rail. From
+  commit fa95be4 a mesh stage redraws M8 and M9 on the routed database so
+  that every bump sits on a crossing of its own rail (`runs/README.rst`).
+  On top-13's database with this stage, `signoff run --only ir` reads
+  1.60% on VDD and 1.72% on VSS, both within the 2.0% share, but no routed
+  top has been signed off whole with it yet.
 * Three drawn mutants survive the testbench at the top and two in the tile,
   above the sign-off's bound. A fourth at the top, the twiddle request reset
   to 1 (110), is caught by the twiddle check that ends the `sram_rewrite`
