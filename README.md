@@ -101,10 +101,13 @@ Open, each listed in `signoff/pending`:
   the pin-access layers M2 to M4 after round 16, where top-13 reached none
   after round 9 with a 12% reserve everywhere. From commit 9abe220 M2 and
   M3 keep 12%: run top-17 met global route at +5.5 ps setup and +14.9 ps
-  hold with it. Its detailed routing converges almost as slowly as
-  top-16's (35 violations after round 13, about 4 hours, M2 and M3 shorts
-  and end-of-line keep-outs), so the reserve is not the cause, and top-17
-  has not reached the ECO, mesh and sign-off stages.
+  hold with it. Its detailed routing converged almost as slowly as
+  top-16's and was stopped at 29 violations after round 18 (about 5 hours,
+  M2 and M3 shorts, spacing and end-of-line keep-outs), so the reserve is
+  not the cause. The early rounds' markers crowd the spine just east of its
+  centre, over the middle of tiles 2 and 6, where their pins and clock
+  buffers stand (`runs/README.rst`). Top-17 has not reached the ECO, mesh
+  and sign-off stages.
 * Static drop on VSS read 2.08% on top-13. Most of it was the few microns
   of M9 strap between each bump and the first M8 crossing of its rail. From
   commit fa95be4 a mesh stage redraws M8 and M9 on the routed database so
