@@ -11,11 +11,31 @@ read_constraints
 set_design_rules $top_signal_layer
 set block [ord::get_db_block]
 
+# Spread the spine's cells over the middle of tile column 2
+# The snapshot writer's coefficient select and the register-bus read
+# select gather wires from all eight tiles, and they landed on the spine
+# just east of tile 2's centre, where the most bits cross. About a quarter
+# of the detailed router's markers after its first rounds lay in that
+# 20 x 20 um window, and the routing stopped converging (run top-17). A
+# partial blockage of 50% over the spine band there halves the cell
+# density that global placement leaves in it. It is removed before
+# legalization, since legalization treats any blockage as full and repair
+# must be free to buffer across the window.
+set tile_south [[$block findInst u_tile2] getBBox]
+set tile_north [[$block findInst u_tile6] getBBox]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set tile_centre [expr {([$tile_south xMin] + [$tile_south xMax]) / 2}]
+set spread [odb::dbBlockage_create $block \
+  [expr {$tile_centre - 10 * $dbu}] [$tile_south yMax] \
+  [expr {$tile_centre + 30 * $dbu}] [$tile_north yMin]]
+$spread setMaxDensity 50.0
+
 # Place the top's own cells around the fixed macros
 # The cells fill about a third of the free core. A density target of 45%
 # rather than 60% spreads them further west along the spine, which halved
 # the global-route overflow beside tile column 2.
 global_placement -density $place_density -timing_driven -routability_driven -skip_io
+odb::dbBlockage_destroy $spread
 
 # Stitch the scan chains
 source [file dirname [file normalize [info script]]]/scan_stitch.tcl
