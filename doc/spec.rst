@@ -591,11 +591,16 @@ and the spine, and its width by the tile columns and the SRAMs, so utilization
 comes to 50.3% rather than 52%. The spine is 28.1 um rather than the 22 um
 minimum, because the first placements crowded its cut of 460 to 620 bits. At
 22 um a trial global route overflowed by 48,016. At 28.1 um the top's global
-route after the clock tree ends without overflow, with 12% of each layer's
-tracks held back for detailed routing (run top-06).
+route after the clock tree ends without overflow (run top-06). Global routing
+holds back 12% of the tracks on M2 and M3 and 5% on M4 to M7 for detailed
+routing (run top-17).
 
 The subtract registers are placed by script in the middle rows of the spine
-at the centre, and the input and output registers beside their pins. The two
+at the centre, and the input and output registers beside their pins. Over the
+middle of tile column 2, from 10 um west to 30 um east of the tile's centre,
+global placement sees a partial blockage of 50%, so that the cells of the
+snapshot writer's coefficient select spread out of the spine's busiest cut
+(run top-18). The two
 SRAMs stacked beside each tile row stand 0.96 um apart, because the lowest
 pin of the upper one needs room for its wire's end.
 

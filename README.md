@@ -25,8 +25,13 @@ entries. Run top-16 (commits 454231f and acf69ef) carries the split phase
 add, a buffer at each tile's clock pin and a 5% global-routing reserve, and
 met global route at +22.6 ps setup and +15.3 ps hold with no overflow. Its
 detailed routing was stopped with 31 violations after round 16 (4.5 hours),
-and run top-17, with more global-routing reserve on M2 and M3, routes in
-detail almost as slowly, so neither is signed off. The mesh stage of commit
+and run top-17, with more global-routing reserve on M2 and M3, was stopped
+at 29 after round 18. Run top-18 (commits b67fd30 and a067439) spreads the
+spine's cells over tile column 2 in global placement and met global route
+at -4.8 ps setup and +15.1 ps hold with no overflow. Its detailed routing
+converges faster (19 violations after round 9, against 131 in top-17) but
+had not ended when these figures were taken, so no top with the split
+phase add is signed off yet. The mesh stage of commit
 fa95be4 brings the static drop on top-13's database to 1.60% on VDD and
 1.72% on VSS (`signoff run --only ir`). What still fails is listed
 in `signoff/pending` and below. The RTL is frozen from commit 1e0902b.
@@ -106,8 +111,12 @@ Open, each listed in `signoff/pending`:
   M2 and M3 shorts, spacing and end-of-line keep-outs), so the reserve is
   not the cause. The early rounds' markers crowd the spine just east of its
   centre, over the middle of tiles 2 and 6, where their pins and clock
-  buffers stand (`runs/README.rst`). Top-17 has not reached the ECO, mesh
-  and sign-off stages.
+  buffers stand (`runs/README.rst`). Commit b67fd30 gives global placement
+  a 50% partial blockage there, which takes a seventh to a third of the
+  global routes off M2 and M3 in that part of the spine, and commit a067439
+  bounds the main routing at 11 rounds and then reroutes the nets left in
+  markers. Run top-18, built this way, had 19 violations after round 9
+  (top-17: 131) and was still routing when these figures were taken.
 * Static drop on VSS read 2.08% on top-13. Most of it was the few microns
   of M9 strap between each bump and the first M8 crossing of its rail. From
   commit fa95be4 a mesh stage redraws M8 and M9 on the routed database so
