@@ -29,10 +29,12 @@ and run top-17, with more global-routing reserve on M2 and M3, was stopped
 at 29 after round 18. Run top-18 (commits b67fd30 and a067439) spreads the
 spine's cells over tile column 2 in global placement and met global route
 at -4.8 ps setup and +15.1 ps hold with no overflow. Its detailed routing
-converges faster (19 violations after round 9, against 131 in top-17) but
-had not ended when these figures were taken, so no top with the split
-phase add is signed off yet. The mesh stage of commit
-fa95be4 brings the static drop on top-13's database to 1.60% on VDD and
+converges faster (17 violations after its 11 main rounds, against 71 in
+top-17), but a first pass that rerouted the nets in those markers was at
+69 after three rounds when these figures were taken, so no top with the
+split phase add is routed to the end or signed off yet. The markers left
+lie beside the via stacks of the spine's M5 straps. The mesh stage of
+commit fa95be4 brings the static drop on top-13's database to 1.60% on VDD and
 1.72% on VSS (`signoff run --only ir`). What still fails is listed
 in `signoff/pending` and below. The RTL is frozen from commit 1e0902b.
 
@@ -115,8 +117,13 @@ Open, each listed in `signoff/pending`:
   a 50% partial blockage there, which takes a seventh to a third of the
   global routes off M2 and M3 in that part of the spine, and commit a067439
   bounds the main routing at 11 rounds and then reroutes the nets left in
-  markers. Run top-18, built this way, had 19 violations after round 9
-  (top-17: 131) and was still routing when these figures were taken.
+  markers. Run top-18, built this way, ended its main rounds at 17
+  violations (top-17: 71 after the same 11 rounds), twelve of its 13 in the
+  spine within 0.33 um of a VDD strap on M5, whose via stacks to the M2
+  rails stand every 0.54 um. Its first reroute pass was at 69 after three
+  rounds when these figures were taken, so top-18 has not reached the ECO, mesh
+  and sign-off stages. Thinning those via stacks in the spine's busiest
+  columns, or holding back M2 to M4 there at global route, come next.
 * Static drop on VSS read 2.08% on top-13. Most of it was the few microns
   of M9 strap between each bump and the first M8 crossing of its rail. From
   commit fa95be4 a mesh stage redraws M8 and M9 on the routed database so
