@@ -31,7 +31,7 @@ spine's cells over tile column 2 in global placement and met global route
 at -4.8 ps setup and +15.1 ps hold with no overflow. Its detailed routing
 converges faster (17 violations after its 11 main rounds, against 71 in
 top-17), but a first pass that rerouted the nets in those markers was at
-69 after three rounds when these figures were taken, so no top with the
+65 after five rounds when these figures were taken, so no top with the
 split phase add is routed to the end or signed off yet. The markers left
 lie beside the via stacks of the spine's M5 straps. The mesh stage of
 commit fa95be4 brings the static drop on top-13's database to 1.60% on VDD and
@@ -120,7 +120,7 @@ Open, each listed in `signoff/pending`:
   markers. Run top-18, built this way, ended its main rounds at 17
   violations (top-17: 71 after the same 11 rounds), twelve of its 13 in the
   spine within 0.33 um of a VDD strap on M5, whose via stacks to the M2
-  rails stand every 0.54 um. Its first reroute pass was at 69 after three
+  rails stand every 0.54 um. Its first reroute pass was at 65 after five
   rounds when these figures were taken, so top-18 has not reached the ECO, mesh
   and sign-off stages. Thinning those via stacks in the spine's busiest
   columns, or holding back M2 to M4 there at global route, come next.
