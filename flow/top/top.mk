@@ -142,15 +142,25 @@ $(TOP_DIR)/5_grt.odb: $(TOP_STAMPS)/grt
 	  $(RUN_STAGE) grt $(TOP_LOGS)/7_grt.log $(OPENROAD) -no_init -exit flow/top/grt.tcl
 	@grep -E "^Total  |GRT-0018|^slow|^fast" $(TOP_LOGS)/7_grt.log | tail -n 4
 
-# Fill and detailed routing
+# Fill and the main rounds of detailed routing
 $(TOP_STAMPS)/route: FORCE $(TOP_DIR)/5_grt.odb
 	@$(STAMP) $@ $(TOP_DIR)/5_grt.odb flow/top/route.tcl $(TOP_TCL) -- \
 	  "threads=$(TOP_THREADS)" "openroad=$(OPENROAD_VERSION)"
 
-$(TOP_DIR)/5_route.odb: $(TOP_STAMPS)/route
+$(TOP_DIR)/5_droute.odb: $(TOP_STAMPS)/route
 	@$(TOP_ENV) HSC_IN=$(TOP_DIR)/5_grt.odb HSC_OUT=$@ \
 	  $(RUN_STAGE) route $(TOP_LOGS)/7_route.log $(OPENROAD) -no_init -exit flow/top/route.tcl
 	@grep -E "^Total|DRT-0199|router_violations" $(TOP_LOGS)/7_route.log | tail -n 6
+
+# Repair rounds over the kept wires, antennas and opens
+$(TOP_STAMPS)/route_repair: FORCE $(TOP_DIR)/5_droute.odb
+	@$(STAMP) $@ $(TOP_DIR)/5_droute.odb flow/top/route_repair.tcl $(TOP_TCL) -- \
+	  "threads=$(TOP_THREADS)" "openroad=$(OPENROAD_VERSION)"
+
+$(TOP_DIR)/5_route.odb: $(TOP_STAMPS)/route_repair
+	@$(TOP_ENV) HSC_IN=$(TOP_DIR)/5_droute.odb HSC_OUT=$@ \
+	  $(RUN_STAGE) route_repair $(TOP_LOGS)/7_route_repair.log $(OPENROAD) -no_init -exit flow/top/route_repair.tcl
+	@grep -E "DRT-0199|router_violations" $(TOP_LOGS)/7_route_repair.log | tail -n 4
 
 # Timing ECO on the routed database, threshold swaps only
 .PHONY: top-eco
