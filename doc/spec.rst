@@ -593,7 +593,9 @@ minimum, because the first placements crowded its cut of 460 to 620 bits. At
 22 um a trial global route overflowed by 48,016. At 28.1 um the top's global
 route after the clock tree ends without overflow (run top-06). Global routing
 holds back 12% of the tracks on M2 and M3 and 5% on M4 to M7 for detailed
-routing (run top-17).
+routing (run top-17). Detailed routing stops after its twelfth round, and a
+repair stage calls the router again over the kept wires, so that it reaches
+its rounds for stuck markers (run top-19).
 
 The subtract registers are placed by script in the middle rows of the spine
 at the centre, and the input and output registers beside their pins. Over the

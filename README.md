@@ -9,34 +9,23 @@ coefficient by LMS. A 1,024-point FFT with a peak search finds a new tone and
 seeds one of the two tone trackers. Firmware reaches the block over a 32-bit
 AHB-Lite port on a 400 MHz fabric clock.
 
-![Routed top level, run top-13](runs/top_route.png)
+![Routed top level, run top-19](runs/top_route.png)
 
 The design is **not signed off**. The tile is hardened to GDS, LEF and
 Liberty and its `signoff run` gives SIGNOFF PASS (run tile-06, rebuilt and
 passed again from commit 157e9b7 with byte-identical views). The top reaches
-GDS, netlist, SPEF, LEF and Liberty through make. Run top-13 (commit
-bcfb631), pictured above, is routed with no violation and, after its ECO,
-misses setup only on eight phase registers of the two trackers (-137.5 ps
-at SS), the path that commit 5e714bf takes out of the phase add. Its
-`signoff run`, run whole from its own checkout, passes 23 checks, clocks and
-DRC among them, and fails on setup (the trackers' phase), 27 slew pins,
-static drop on VSS (2.08% against 2.0%) and stale pending and record
-entries. Run top-16 (commits 454231f and acf69ef) carries the split phase
-add, a buffer at each tile's clock pin and a 5% global-routing reserve, and
-met global route at +22.6 ps setup and +15.3 ps hold with no overflow. Its
-detailed routing was stopped with 31 violations after round 16 (4.5 hours),
-and run top-17, with more global-routing reserve on M2 and M3, was stopped
-at 29 after round 18. Run top-18 (commits b67fd30 and a067439) spreads the
-spine's cells over tile column 2 in global placement and met global route
-at -4.8 ps setup and +15.1 ps hold with no overflow. Its detailed routing
-converges faster (17 violations after its 11 main rounds, against 71 in
-top-17), but a first pass that rerouted the nets in those markers was at
-65 after five rounds when these figures were taken, so no top with the
-split phase add is routed to the end or signed off yet. The markers left
-lie beside the via stacks of the spine's M5 straps. The mesh stage of
-commit fa95be4 brings the static drop on top-13's database to 1.60% on VDD and
-1.72% on VSS (`signoff run --only ir`). What still fails is listed
-in `signoff/pending` and below. The RTL is frozen from commit 1e0902b.
+GDS, netlist, SPEF, LEF and Liberty through make. Run top-19 (commit
+d501443), pictured above, carries the split phase add of commit 5e714bf and
+is routed with no violation: top-18's main routing rounds stopped on 17
+markers, and the repair stage of commit d501443 cleared them over the kept
+wires. Its `signoff run`, run whole from its own checkout, passes 24 checks,
+DRC, LVS, routing, equivalence, crossings, gate-level simulation, power and
+mutants among them, and fails on setup at SS (-116.1 ps, 103 endpoints in
+the FFT butterfly, the register bus's read data and the subtract and input
+registers), 12 slew pins, one output register's clock skew (47.2 ps against
+44.4 ps), static drop on VDD (2.08% against 2.0%; VSS 1.72%) and a tile
+sign-off report older than the RTL. What still fails is listed in
+`signoff/pending` and below. The RTL is frozen from commit 1e0902b.
 
 ## Targets and measured results
 
@@ -61,14 +50,14 @@ specification's uncertainty, on extracted parasitics after routing.
 | top aspect ratio | about 2 to 1 | 430.9 x 203.0 um, 2.12 to 1 | run top-06 |
 | tile setup at SS, 888.89 ps | slack at least 0 | +7.4 ps after a two-cell threshold-swap ECO (-0.7 ps before it) | tile sign-off, run tile-06 |
 | tile hold at SS and FF | slack at least 0 | +11.6 ps | tile sign-off, run tile-06 |
-| top setup and hold | slack at least 0 | -137.5 ps setup at SS (21 of 9,456 endpoints, all phase bits of the trackers), hold passes; flat with the tiles -136.5 ps setup and -10.3 ps hold at FF | top sign-off and flat timing, run top-13 (commit bcfb631) |
-| top register clock spread | port registers within 44 ps of the mean, clock pin slew at most 60 ps at TT | both pass; mean arrival 489.7 ps at SS | top sign-off, run top-13 |
+| top setup and hold | slack at least 0 | -116.1 ps setup at SS (103 of 9,456 endpoints: FFT butterfly, register bus read data, subtract and input registers), +6.6 ps hold at FF; flat with the tiles -116.1 ps setup and +5.3 ps hold at FF | top sign-off and flat timing, run top-19 (commit d501443) |
+| top register clock spread | port registers within 44 ps of the mean, clock pin slew at most 60 ps at TT | `dout_valid` register 47.2 ps from the mean at SS (1 of 126), TT and FF pass; clock pin slew 30.9 ps at TT | top sign-off, run top-19 |
 | tile routing | no violation | 0 markers, 0 overflow | tile sign-off, run tile-05 |
-| top routing | no violation | 0 markers, 0 overflow, DRC and LVS pass | runs top-11 and top-13 |
-| SLVT share | at most 28% | tile 20.2%, top's own 7.6%, whole block 18.5% | SLVT share script, runs tile-06, top-13 |
+| top routing | no violation | 0 markers, 0 overflow, DRC and LVS pass | top sign-off, runs top-13 and top-19 |
+| SLVT share | at most 28% | tile 20.2%, top's own 8.5%, whole block 18.6% | SLVT share script, runs tile-06, top-19 |
 | bit-slice registers on their sites | within one row, in bit order | 1,252 of 1,252 on the routed tile | run tile-05 |
-| static IR drop | 1.0% tile, 2.0% top | tile within 1.0%; top 1.92% on VDD and 2.08% on VSS with bumps every 50 um (run top-13); 1.60% and 1.72% on top-13's database with the mesh stage of commit fa95be4 | sign-off of each level; `signoff run --only ir` for the mesh stage |
-| sign-off | SIGNOFF PASS at both levels | tile **SIGNOFF PASS** (28 checks, tile-06 rebuilt at commit 157e9b7); top FAIL: run whole on top-13, 23 checks pass, DRC, LVS and clocks among them, open on IR, slack and electrical | sign-off runs, figures in `runs/signoff.csv` |
+| static IR drop | 1.0% tile, 2.0% top | tile within 1.0%; top 2.08% on VDD and 1.72% on VSS with bumps every 50 um and the mesh stage | sign-off of each level, run top-19 |
+| sign-off | SIGNOFF PASS at both levels | tile **SIGNOFF PASS** (28 checks, tile-06 rebuilt at commit 157e9b7); top FAIL: run whole on top-19, 24 checks pass, DRC, LVS and routing among them, fails on clocks (one port register) and levels (stale tile report), open on IR, slack and electrical | sign-off runs, figures in `runs/signoff.csv` |
 
 ## Closed and open
 
@@ -81,7 +70,7 @@ own sign-off run giving SIGNOFF PASS (28 checks, among them DRC, LVS, IR,
 equivalence, crossings, gate-level simulation, power and mutants), rebuilt
 from a fresh checkout with byte-identical views; the bit-slice rule on the routed tile; the top routed without a
 marker and taken to GDS, netlist, SPEF, LEF and Liberty by make, and signed
-off whole, however dirty (run top-11); a threshold-swap ECO stage at both
+off whole, however dirty (runs top-11, top-13 and top-19); a threshold-swap ECO stage at both
 levels; the project's own checks (scan shift
 through every chain, four-state reset simulation, flat timing with the clock
 arrival across the tile ports, SLVT share, floorplan and scan targets), each
@@ -89,48 +78,34 @@ seen to fail once on a broken input; `make signoff`; CI with coverage.
 
 Open, each listed in `signoff/pending`:
 
-* The top does not close. Its `signoff run` ran whole on run top-13
-  (commit bcfb631) and fails on setup (-137.5 ps at SS, 21 endpoints, all
-  phase bits of the two trackers behind the FFT's seed select), 27 slew pins
-  at SS (worst 386 ps), static drop on VSS (2.08% at the SRAM column's
-  south-east corner; VDD 1.92%) and on pending and record entries that
-  top-11's figures left behind. Clocks, hold, DRC, LVS, equivalence,
-  crossings, gate-level simulation, power and mutants pass. Flat timing adds
-  -10.3 ps of hold at FF from the configuration spine into tile 3, where
-  the tile's clock pin had 332 ps of slew at SS. The own scan shift,
-  four-state reset and SLVT share checks pass on top-13.
-* Commit 5e714bf selects the tracker's phase step after the add. Its
-  placement needed 28 congestion rounds at global route with the old 12%
-  reserve (run top-15, -1,216.8 ps before repair). With a 5% reserve, the
-  clock from M4 again rather than M6 and M7 only, and a buffer beside each
-  tile's clock pin, run top-16 met global route at +22.6 ps setup and
-  +15.3 ps hold. Its detailed routing was stopped with 31 violations on
-  the pin-access layers M2 to M4 after round 16, where top-13 reached none
-  after round 9 with a 12% reserve everywhere. From commit 9abe220 M2 and
-  M3 keep 12%: run top-17 met global route at +5.5 ps setup and +14.9 ps
-  hold with it. Its detailed routing converged almost as slowly as
-  top-16's and was stopped at 29 violations after round 18 (about 5 hours,
-  M2 and M3 shorts, spacing and end-of-line keep-outs), so the reserve is
-  not the cause. The early rounds' markers crowd the spine just east of its
-  centre, over the middle of tiles 2 and 6, where their pins and clock
-  buffers stand (`runs/README.rst`). Commit b67fd30 gives global placement
-  a 50% partial blockage there, which takes a seventh to a third of the
-  global routes off M2 and M3 in that part of the spine, and commit a067439
-  bounds the main routing at 11 rounds and then reroutes the nets left in
-  markers. Run top-18, built this way, ended its main rounds at 17
-  violations (top-17: 71 after the same 11 rounds), twelve of its 13 in the
-  spine within 0.33 um of a VDD strap on M5, whose via stacks to the M2
-  rails stand every 0.54 um. Its first reroute pass was at 65 after five
-  rounds when these figures were taken, so top-18 has not reached the ECO, mesh
-  and sign-off stages. Thinning those via stacks in the spine's busiest
-  columns, or holding back M2 to M4 there at global route, come next.
-* Static drop on VSS read 2.08% on top-13. Most of it was the few microns
-  of M9 strap between each bump and the first M8 crossing of its rail. From
-  commit fa95be4 a mesh stage redraws M8 and M9 on the routed database so
-  that every bump sits on a crossing of its own rail (`runs/README.rst`).
-  On top-13's database with this stage, `signoff run --only ir` reads
-  1.60% on VDD and 1.72% on VSS, both within the 2.0% share, but no routed
-  top has been signed off whole with it yet.
+* The top does not close. Run top-19's `signoff run` fails on setup at SS
+  (-116.1 ps, 103 endpoints), where global route read -4.8 ps on the same
+  paths. The worst path runs from the register bus's address to its read
+  data, and its launch clock arrives 104.7 ps after its capture clock. 79 of
+  the failing endpoints are in the FFT butterfly, the worst of them behind
+  the buffer tree of the synchronous reset from `rst_hold` (75.4 ps of the
+  same skew). Threshold swaps on the routed database recover 52 ps, and
+  `repair_timing` cannot run there, since the resizer needs the global
+  routes (RSZ-0074). Twelve pins at SS and one at TT are over the 320 ps
+  slew limit (worst 408 ps), and the `dout_valid` register's clock arrives
+  47.2 ps after the port registers' mean at SS, against 44.4 ps. Flat
+  timing with the tiles agrees on setup and passes hold (+5.3 ps at FF,
+  where top-13 read -10.3 ps). Hold, DRC, LVS, routing, equivalence,
+  crossings, gate-level simulation, power and mutants pass, and so do the
+  own scan shift, four-state reset (on the synthesized netlists) and SLVT
+  share checks.
+* Static drop on VDD is 2.08% in the spine's rows at the east edge, by the
+  output registers, and 1.72% on VSS, with the mesh stage of commit fa95be4
+  that puts every bump on a crossing of its own rail (`runs/README.rst`).
+* The top's `levels` check failed because the tile's sign-off report was
+  older than `rtl/hsc_tracker.sv`, which changed for the split phase add
+  and is not part of the tile.
+* Routing the split phase add took five runs. Its spine needed more global
+  routing rounds (top-15), a 12% reserve on M2 and M3 (top-17), a partial
+  placement blockage over tile column 2 (top-18, commit b67fd30) and a
+  repair stage after the main routing rounds (top-19, commit d501443): the
+  router clears its last markers only in its rounds for stuck markers,
+  which come after rounds without progress.
 * Three drawn mutants survive the testbench at the top and two in the tile,
   above the sign-off's bound. A fourth at the top, the twiddle request reset
   to 1 (110), is caught by the twiddle check that ends the `sram_rewrite`
