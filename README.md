@@ -18,13 +18,14 @@ GDS, netlist, SPEF, LEF and Liberty through make. Run top-19 (commit
 d501443), pictured above, carries the split phase add of commit 5e714bf and
 is routed with no violation: top-18's main routing rounds stopped on 17
 markers, and the repair stage of commit d501443 cleared them over the kept
-wires. Its `signoff run`, run whole from its own checkout, passes 24 checks,
-DRC, LVS, routing, equivalence, crossings, gate-level simulation, power and
-mutants among them, and fails on setup at SS (-116.1 ps, 103 endpoints in
-the FFT butterfly, the register bus's read data and the subtract and input
-registers), 12 slew pins, one output register's clock skew (47.2 ps against
-44.4 ps), static drop on VDD (2.08% against 2.0%; VSS 1.72%) and a tile
-sign-off report older than the RTL. What still fails is listed in
+wires. Its `signoff run`, run whole from its own checkout after the tile's
+sign-off was run again, gives SIGNOFF OPEN: 25 checks pass, DRC, LVS,
+routing, equivalence, crossings, gate-level simulation, power and mutants
+among them, and four stay open, each with its row in `signoff/pending`:
+setup at SS (-116.1 ps, 103 endpoints in the FFT butterfly, the register
+bus's read data and the subtract and input registers), 12 slew pins, one
+output register's clock skew (47.2 ps against 44.4 ps) and static drop on
+VDD (2.08% against 2.0%; VSS 1.72%). What still fails is listed in
 `signoff/pending` and below. The RTL is frozen from commit 1e0902b.
 
 ## Targets and measured results
@@ -57,7 +58,7 @@ specification's uncertainty, on extracted parasitics after routing.
 | SLVT share | at most 28% | tile 20.2%, top's own 8.5%, whole block 18.6% | SLVT share script, runs tile-06, top-19 |
 | bit-slice registers on their sites | within one row, in bit order | 1,252 of 1,252 on the routed tile | run tile-05 |
 | static IR drop | 1.0% tile, 2.0% top | tile within 1.0%; top 2.08% on VDD and 1.72% on VSS with bumps every 50 um and the mesh stage | sign-off of each level, run top-19 |
-| sign-off | SIGNOFF PASS at both levels | tile **SIGNOFF PASS** (28 checks, tile-06 rebuilt at commit 157e9b7); top FAIL: run whole on top-19, 24 checks pass, DRC, LVS and routing among them, fails on clocks (one port register) and levels (stale tile report), open on IR, slack and electrical | sign-off runs, figures in `runs/signoff.csv` |
+| sign-off | SIGNOFF PASS at both levels | tile **SIGNOFF PASS** (28 checks, tile-06, run again from the checkout of commit d501443 with the same figures); top **SIGNOFF OPEN** on top-19: 25 checks pass, DRC, LVS and routing among them, open on setup, slew, one port register's skew and VDD drop | sign-off runs, figures in `runs/signoff.csv` |
 
 ## Closed and open
 
@@ -97,9 +98,9 @@ Open, each listed in `signoff/pending`:
 * Static drop on VDD is 2.08% in the spine's rows at the east edge, by the
   output registers, and 1.72% on VSS, with the mesh stage of commit fa95be4
   that puts every bump on a crossing of its own rail (`runs/README.rst`).
-* The top's `levels` check failed because the tile's sign-off report was
-  older than `rtl/hsc_tracker.sv`, which changed for the split phase add
-  and is not part of the tile.
+  The spine's outer three rails on each side have 7 to 21 via stacks up to
+  M5 against 159 on its inner rails, because its M5 straps end at the tiles'
+  and SRAMs' halo.
 * Routing the split phase add took five runs. Its spine needed more global
   routing rounds (top-15), a 12% reserve on M2 and M3 (top-17), a partial
   placement blockage over tile column 2 (top-18, commit b67fd30) and a
