@@ -45,21 +45,24 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
 add_pdn_connect -grid core -layers {M7 M8} -cut_pitch 0.078
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
+# Macro halos
+# The rows stop 1.08 um from every macro, and pdngen stops the core grid's
+# M5 straps 50 nm short of a macro grid's halo. A full halo above and below
+# a macro would leave the nearest rail without via stacks. Sign-off's drop
+# peaked on such rails, at 8.0% on VSS beside the tiles (run top-11) and at
+# 2.08% on VDD beside the SRAM column (run top-19). With 0.54 um the last M6
+# strap at the die's north edge stayed over the north tiles.
+set rail_halo 0.81
+
 # Tile grid
 # Only vias are added: the core grid's M7 straps cross the tiles' M6 pins.
-# Above and below a tile the halo is three rows. With the full 1.08 um halo
-# the M5 straps stopped exactly at the spine's outer VSS rails, which then
-# had 23 via stacks against 159 on the rails inside the spine, and sign-off
-# read 8.0% drop on VSS against 1.9% on VDD (run top-11). With 0.54 um the
-# last M6 strap at the die's north edge stayed over the north tiles.
-set rail_halo 0.81
 define_pdn_grid -name tiles -voltage_domains CORE -macro -cells $tile_master \
   -halo [list $macro_halo $rail_halo $macro_halo $rail_halo]
 add_pdn_connect -grid tiles -layers {M6 M7} -cut_pitch 0.078
 
 # SRAM grid
 # The SRAM supply pins are M4 rails across the macro. M5 straps over it
-# take them to the core grid's M6, with the halo kept clear of rails.
+# take them to the core grid's M6.
 set sram_masters {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
@@ -68,7 +71,7 @@ foreach inst [$block getInsts] {
   }
 }
 define_pdn_grid -name srams -voltage_domains CORE -macro -cells [lsort -unique $sram_masters] \
-  -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
+  -halo [list $macro_halo $rail_halo $macro_halo $rail_halo]
 add_pdn_stripe -grid srams -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 1.35
 add_pdn_connect -grid srams -layers {M4 M5}
 add_pdn_connect -grid srams -layers {M5 M6}
