@@ -98,7 +98,7 @@ module hsc_ctrl_bus (
   assign ring_high   = bus_address[0];
   assign ring_buffer = ring & bus_write & ~ring_high;
 
-  // Finish register accesses at once, SRAM accesses after the grant
+  // Finish register accesses a cycle after the access, SRAM accesses after the grant
   always_comb begin
     finish       = 1'b0;
     finish_error = 1'b0;
@@ -110,8 +110,6 @@ module hsc_ctrl_bus (
           finish_error = fft_busy;
         end else if (ring) begin
           finish = ring_buffer;
-        end else begin
-          finish = 1'b1;
         end
       end
       GRANT: begin
@@ -122,9 +120,9 @@ module hsc_ctrl_bus (
         finish = 1'b1;
         if (twiddle)
           finish_data = tw_read_data;
-        else if (ring_high)
+        else if (ring && ring_high)
           finish_data = ring_read_data[63:32];
-        else
+        else if (ring)
           finish_data = ring_read_data[31:0];
       end
       default: begin
@@ -149,8 +147,10 @@ module hsc_ctrl_bus (
         ACCESS: begin
           if (finish)
             state <= IDLE;
-          else
+          else if (twiddle || ring)
             state <= GRANT;
+          else
+            state <= RETURN;
           tw_request   <= twiddle & ~fft_busy;
           ring_request <= ring & ~ring_buffer;
         end

@@ -69,6 +69,7 @@ module hsc_ctrl_regs (
   logic [1:0]  write_frequency;
   logic        write_fft;
   logic        write_snap;
+  logic [31:0] read_word;
 
   // Staged copies, and their values after this cycle's write
   logic [11:0] tile_staged [8];
@@ -249,27 +250,37 @@ module hsc_ctrl_regs (
 
   // Select the read word
   always_comb begin
-    reg_read_data = '0;
+    read_word = '0;
     case (reg_address)
-      COUNT_WORD:      reg_read_data = count;
-      APPLY_AT_WORD:   reg_read_data = apply_at;
-      APPLY_WORD:      reg_read_data = {31'd0, armed};
-      STATUS_WORD:     reg_read_data = {29'd0, fft_valid, overrun, fft_busy};
-      FFT_CTRL_WORD:   reg_read_data = {18'd0, fft_staged[8:3], 5'd0, fft_staged[2:0]};
-      FFT_RESULT_WORD: reg_read_data = {15'd0, fft_valid, 6'd0, fft_bin};
-      FFT_PEAK_WORD:   reg_read_data = fft_peak;
-      SNAP_CTRL_WORD:  reg_read_data = {20'd0, snap_staged[5:2], 6'd0, snap_staged[1:0]};
-      SNAP_PTR_WORD:   reg_read_data = {24'd0, snap_ptr};
-      default:         reg_read_data = '0;
+      COUNT_WORD:      read_word = count;
+      APPLY_AT_WORD:   read_word = apply_at;
+      APPLY_WORD:      read_word = {31'd0, armed};
+      STATUS_WORD:     read_word = {29'd0, fft_valid, overrun, fft_busy};
+      FFT_CTRL_WORD:   read_word = {18'd0, fft_staged[8:3], 5'd0, fft_staged[2:0]};
+      FFT_RESULT_WORD: read_word = {15'd0, fft_valid, 6'd0, fft_bin};
+      FFT_PEAK_WORD:   read_word = fft_peak;
+      SNAP_CTRL_WORD:  read_word = {20'd0, snap_staged[5:2], 6'd0, snap_staged[1:0]};
+      SNAP_PTR_WORD:   read_word = {24'd0, snap_ptr};
+      default:         read_word = '0;
     endcase
     if (reg_address[9:3] == 7'd1)
-      reg_read_data = {20'd0, tile_staged[reg_address[2:0]]};
+      read_word = {20'd0, tile_staged[reg_address[2:0]]};
     if (reg_address[9:1] == 9'd8)
-      reg_read_data = tracker_image(tracker_staged[reg_address[0]]);
+      read_word = tracker_image(tracker_staged[reg_address[0]]);
     if (reg_address[9:1] == 9'd9)
-      reg_read_data = trk_freq[32*reg_address[0] +: 32];
+      read_word = trk_freq[32*reg_address[0] +: 32];
     if (reg_address[9:4] == 6'd2)
-      reg_read_data = 32'($signed(coef[18*reg_address[3:0] +: 18]));
+      read_word = 32'($signed(coef[18*reg_address[3:0] +: 18]));
+  end
+
+  // Register the read word
+  // The multiplexer collects its words from across the die, so its result is
+  // registered here and the bus finishes a register access one cycle later.
+  always_ff @(posedge clk) begin
+    if (rst)
+      reg_read_data <= '0;
+    else
+      reg_read_data <= read_word;
   end
 
 endmodule
