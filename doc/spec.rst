@@ -522,6 +522,23 @@ reset from edge ``k + 2`` or ``k + 3``, which no output shows, since the
 domain's outputs are held in reset over the whole window. The window covers at
 least two edges and passes no edge after the last reset edge.
 
+The FFT's registers behind its gate take their own copy of the reset,
+registered beside the butterfly, because the butterfly's registers missed
+setup by up to 54 ps through the top's reset tree (run top-19). The copy is
+high on edges ``k + 3`` to ``j + 4``. The FFT's gate enable adds the gates'
+copy registered once more, so the gate is open on every edge of that window and
+on none after it. The FFT therefore enters and leaves reset one edge after the
+rest of the top.
+A transform that is running when the reset comes takes one more step on edge
+``k + 2``, so its data-bank and twiddle reads and its data-bank writes can go
+on to edge ``k + 3``. A done pulse or seed from that step falls inside the
+reset of the control port and the trackers, which drops it, so it raises no
+interrupt and loads no frequency. The twiddle port's grant and the overrun flag
+stay on the top's reset, so no port access reaches the twiddle store during
+the reset. On edge ``j + 4`` the FFT is already idle with its reset values, so
+the later end has no visible effect: ``FFT_BUSY`` reads 0 and no SRAM is
+accessed after the reset.
+
 Every flop is a scan flop. Each tile has four chains. The top threads the tile
 chains in its RTL, tile ``j``'s four chains into top chain ``j``, and adds its
 own ``clk`` flops to chains 0 to 7 so that these are balanced within 10%.

@@ -33,12 +33,25 @@ module hsc_fft (
   output logic [31:0] seed_value
 );
 
+  // Copy the reset beside the butterfly
+  // The copy takes the whole reset, one edge late, since a copy of rst_gate's
+  // terms would be merged with rst_gate by synthesis. The twiddle grant and the
+  // overrun flag answer the control port and keep the top's reset.
+  logic rst_local;
+  logic rst_gate_hold;
+
+  always_ff @(posedge clk) begin
+    rst_local     <= rst;
+    rst_gate_hold <= rst_gate;
+  end
+
   // Gate the clock of everything but the twiddle port and the overrun flag
+  // The held rst_gate keeps the gate open for the last edge of the local reset.
   logic gated_clk;
 
   hsc_clock_gate u_gate (
     .clk         (clk),
-    .enable      (rst_gate | start | busy),
+    .enable      (rst_gate | rst_gate_hold | start | busy),
     .test_enable (scan_en),
     .gated_clk   (gated_clk)
   );
@@ -58,7 +71,7 @@ module hsc_fft (
 
   hsc_fft_sequencer u_sequencer (
     .clk             (gated_clk),
-    .rst             (rst),
+    .rst             (rst_local),
     .start           (start),
     .busy            (busy),
     .capture         (capture),
@@ -102,7 +115,7 @@ module hsc_fft (
 
   hsc_fft_butterfly u_butterfly (
     .clk              (gated_clk),
-    .rst              (rst),
+    .rst              (rst_local),
     .read_valid       (read_valid),
     .read_index       (read_index),
     .read_high        (read_high),
@@ -133,7 +146,7 @@ module hsc_fft (
   // Search for the peak and hold the result
   hsc_fft_search u_search (
     .clk            (gated_clk),
-    .rst            (rst),
+    .rst            (rst_local),
     .start          (start),
     .busy           (busy),
     .target         (target),
