@@ -1899,51 +1899,73 @@ module hsc_tb;
 
   // sram_rewrite run
 
-  // Twiddle read whose clk-side access falls in the cycle of an FFT start.
-  // The crossing delay depends only on the phase of hclk against clk, which repeats
-  // after the common period of both clocks. A COUNT read issued a whole number of
-  // common periods earlier therefore gives the COUNT of the twiddle access.
-  task automatic twiddle_start_race(input int e, output longint start_at);
+  // Measure the access COUNT of a COUNT read issued on a known hclk edge, and give the
+  // first COUNT at least margin cycles ahead on which a read issued on the same hclk phase
+  // has its access, with the time of that hclk edge
+  task automatic access_phase(input longint margin, output longint at, output realtime issue);
     longint      common_cycles;
     longint      periods;
     realtime     common_ns;
-    realtime     issued;
-    realtime     target;
     logic [31:0] count_seen;
-    logic [31:0] rdata;
-    logic        resp;
     common_period(common_cycles, common_ns);
-
-    // Measure the access COUNT of a read issued on a known hclk edge
     @(posedge hclk);
     ahb_edge_time = $realtime;
     reg_read(COUNT_ADDR, count_seen);
-    issued = ahb_issue_time;
     periods = 1;
-    while (longint'(count_seen) + periods * common_cycles < count_now + 200)
+    while (longint'(count_seen) + periods * common_cycles < count_now + margin)
       periods = periods + 1;
-    start_at = longint'(count_seen) + periods * common_cycles;
-    target = issued + real'(periods) * common_ns;
+    at = longint'(count_seen) + periods * common_cycles;
+    issue = ahb_issue_time + real'(periods) * common_ns;
+  endtask
+
+  // Issue a read on the hclk edge of a measured phase
+  task automatic read_on_phase(input realtime issue, input logic [11:0] address,
+                               output logic [31:0] rdata, output logic resp);
+    while ($realtime < issue - 0.001)
+      @(posedge hclk);
+    if ($realtime > issue + 0.001)
+      fail($sformatf("hclk edge for the read of %03h missed: %0.3f ns, wanted %0.3f ns", address, $realtime, issue));
+    ahb_edge_time = $realtime;
+    bus_raw(1'b0, address, 32'd0, rdata, resp);
+  endtask
+
+  // Twiddle read whose clk-side access falls in the cycle of an FFT start.
+  // The crossing delay depends only on the phase of hclk against clk, which repeats
+  // after the common period of both clocks. A COUNT read issued a whole number of
+  // common periods earlier therefore gives the COUNT of the twiddle access, as long as
+  // both reads take their access in the same cycle. end_busy tells that they do not: a
+  // twiddle read timed in the same way for the first idle cycle after a transform found
+  // the FFT still busy, so this read lands before the start and must end OKAY.
+  task automatic twiddle_start_race(input int e, input logic end_busy, output longint start_at);
+    realtime     issue;
+    logic [31:0] rdata;
+    logic        resp;
+    access_phase(200, start_at, issue);
     reg_write(FFT_CTRL_ADDR, fft_word(1'b1, 1'b0, 1'b0, 0));
     apply_at(start_at);
     progress($sformatf("twiddle read timed for the FFT start at COUNT %0d", start_at));
-
-    // Issue the twiddle read on the same hclk phase
-    while ($realtime < target - 0.001)
-      @(posedge hclk);
-    if ($realtime > target + 0.001)
-      fail($sformatf("hclk edge for the twiddle read missed: %0.3f ns, wanted %0.3f ns", $realtime, target));
-    ahb_edge_time = $realtime;
-    bus_raw(1'b0, twiddle_addr(e), 32'd0, rdata, resp);
-    if (resp === 1'b1)
-      progress("twiddle read in the start cycle ended with ERROR");
-    else
-      fail($sformatf("twiddle read in the start cycle ended OKAY with %08h, expected ERROR", rdata));
+    read_on_phase(issue, twiddle_addr(e), rdata, resp);
+    if (!end_busy) begin
+      if (resp === 1'b1)
+        progress("twiddle read in the start cycle ended with ERROR");
+      else
+        fail($sformatf("twiddle read in the start cycle ended OKAY with %08h, expected ERROR", rdata));
+    end else if (resp === 1'b1) begin
+      fail("twiddle read ended with ERROR both in the first idle cycle after a transform and in the start cycle");
+    end else if (rdata !== twiddle_word(e)) begin
+      fail($sformatf("twiddle read ahead of the start returned %08h, expected %08h", rdata, twiddle_word(e)));
+    end else begin
+      progress("twiddle read ahead of the start ended OKAY");
+    end
   endtask
 
   task automatic run_sram_rewrite();
     longint      at;
+    longint      probe_at;
+    realtime     probe_issue;
     logic [31:0] data;
+    logic        resp;
+    logic        end_busy;
     progress("twiddle word and ring entry written twice");
     reg_write(twiddle_addr(17), 32'h1234_5678);
     expect_read(twiddle_addr(17), 32'h1234_5678, "twiddle first write");
@@ -1978,7 +2000,11 @@ module hsc_tb;
     noise_amp = 2;
     reg_write(IRQ_ENABLE_ADDR, 32'h1);
     reg_write(FFT_CTRL_ADDR, fft_word(1'b1, 1'b0, 1'b0, 0));
-    apply_armed(120, at);
+
+    // Place the captures so that the second ends on a measured access COUNT
+    access_phase(2 * FFT_CYCLES + 120, probe_at, probe_issue);
+    at = probe_at - 2 * FFT_CYCLES;
+    apply_at(at);
     progress("first capture");
     wait_count(at + 300);
 
@@ -1993,6 +2019,16 @@ module hsc_tb;
     reg_write(IRQ_STATUS_ADDR, 32'h1);
     at = at + FFT_CYCLES;
     progress($sformatf("second capture over the used banks at COUNT %0d", at));
+
+    // Twiddle read timed for the first idle cycle after the second capture
+    read_on_phase(probe_issue, twiddle_addr(11), data, resp);
+    end_busy = (resp === 1'b1);
+    if (end_busy)
+      progress($sformatf("twiddle read timed for COUNT %0d, the first idle cycle, ended with ERROR", probe_at));
+    else if (data !== twiddle_word(11))
+      fail($sformatf("twiddle read after the transform returned %08h, expected %08h", data, twiddle_word(11)));
+    else
+      progress($sformatf("twiddle read timed for COUNT %0d, the first idle cycle, ended OKAY", probe_at));
     fft_wait(at);
     check_fft_result(77, "second capture");
     check_fft_peak(700.0, "second capture");
@@ -2002,7 +2038,7 @@ module hsc_tb;
     expect_read(trk_freq_addr(0), 32'd0, "no seed without SEED");
 
     // Race a twiddle read against the FFT start
-    twiddle_start_race(9, at);
+    twiddle_start_race(9, end_busy, at);
     fft_wait(at);
     expect_read(twiddle_addr(9), twiddle_word(9), "twiddle word after the start race");
 
@@ -2554,6 +2590,362 @@ module hsc_tb;
     progress("twiddle words read back");
   endtask
 
+  // readback run
+
+  // Write each copy of a register with its own pattern, then with the complement, and read
+  // it back through the field mask. A write that reaches another copy shows as well.
+  task automatic readback_rounds(input logic [11:0] base, input int copies, input int stride,
+                                 input logic [31:0] mask, input logic [31:0] pattern, input string what);
+    logic [31:0] value[8];
+    for (int round = 0; round < 2; round++) begin
+      for (int i = 0; i < copies; i++) begin
+        value[i] = pattern ^ (32'h1111_1111 * 32'(i));
+        if (round == 1)
+          value[i] = ~value[i];
+        reg_write(base + 12'(stride * i), value[i]);
+      end
+      for (int i = 0; i < copies; i++)
+        expect_read(base + 12'(stride * i), value[i] & mask, $sformatf("%s %0d, round %0d", what, i, round));
+    end
+  endtask
+
+  task automatic run_readback();
+    longint      at;
+    logic [31:0] data;
+    logic [31:0] freq[2];
+    logic [31:0] ring_words[512];
+    int          re[8];
+    int          im[8];
+
+    // hclk registers
+    progress("hclk registers");
+    reg_write(IRQ_ENABLE_ADDR, 32'hFFFF_FFFF);
+    expect_read(IRQ_ENABLE_ADDR, 32'h3, "IRQ_ENABLE all ones");
+    reg_write(IRQ_ENABLE_ADDR, 32'hFFFF_FFFD);
+    expect_read(IRQ_ENABLE_ADDR, 32'h1, "IRQ_ENABLE FFT_DONE");
+    reg_write(IRQ_ENABLE_ADDR, 32'h0000_0002);
+    expect_read(IRQ_ENABLE_ADDR, 32'h2, "IRQ_ENABLE SNAP_WRAP");
+    reg_write(IRQ_ENABLE_ADDR, 32'h0);
+    expect_read(IRQ_ENABLE_ADDR, 32'h0, "IRQ_ENABLE cleared");
+    reg_write(ID_ADDR, 32'h0);
+    expect_read(ID_ADDR, ID_VALUE, "ID after a write");
+    reg_write(IRQ_RAW_ADDR, 32'hFFFF_FFFF);
+    expect_read(IRQ_RAW_ADDR, 32'h0, "IRQ_RAW after a write");
+
+    // Live frequency words, loaded by an armed apply while every other staged field is zero.
+    // An apply with NOW acts on a cycle that the model does not know, and the phase it
+    // leaves behind would show once the tiles adapt.
+    progress("tracker frequency words");
+    for (int round = 0; round < 2; round++) begin
+      freq[0] = (round == 0) ? 32'hA53C_96E1 : 32'h5AC3_691E;
+      freq[1] = ~freq[0] ^ 32'h0F0F_0F0F;
+      reg_write(trk_freq_addr(0), freq[0]);
+      reg_write(trk_freq_addr(1), freq[1]);
+      reg_read(trk_freq_addr(0), data);
+      apply_armed(120, at);
+      wait_count(at + 2);
+      expect_read(trk_freq_addr(0), freq[0], $sformatf("TRK_FREQ[0] after the apply, round %0d", round));
+      expect_read(trk_freq_addr(1), freq[1], $sformatf("TRK_FREQ[1] after the apply, round %0d", round));
+    end
+
+    // Staged registers of every tile and tracker, and the control words
+    progress("staged registers");
+    readback_rounds(tile_cfg_addr(0), 8, 4, 32'h0000_0FFF, 32'hC3A5_5A3C, "TILE_CFG");
+    readback_rounds(trk_cfg_addr(0), 2, 4, 32'h001F_1F0F, 32'h96C3_A55A, "TRK_CFG");
+    readback_rounds(FFT_CTRL_ADDR, 1, 4, 32'h0000_3F07, 32'hE1D2_A5B4, "FFT_CTRL");
+    readback_rounds(SNAP_CTRL_ADDR, 1, 4, 32'h0000_0F03, 32'h7B3C_A5E1, "SNAP_CTRL");
+    readback_rounds(APPLY_AT_ADDR, 1, 4, 32'hFFFF_FFFF, 32'hA5C3_3C5A, "APPLY_AT");
+
+    // Clear the staged copies, so that no later apply takes the patterns
+    for (int t = 0; t < 8; t++)
+      reg_write(tile_cfg_addr(t), 32'd0);
+    for (int a = 0; a < 2; a++)
+      reg_write(trk_cfg_addr(a), 32'd0);
+    reg_write(FFT_CTRL_ADDR, 32'd0);
+    reg_write(SNAP_CTRL_ADDR, 32'd0);
+    for (int t = 0; t < 8; t++)
+      expect_read(tile_cfg_addr(t), 32'd0, "TILE_CFG cleared");
+    expect_read(trk_cfg_addr(0), 32'd0, "TRK_CFG[0] cleared");
+    expect_read(trk_cfg_addr(1), 32'd0, "TRK_CFG[1] cleared");
+    expect_read(FFT_CTRL_ADDR, 32'd0, "FFT_CTRL cleared");
+    expect_read(SNAP_CTRL_ADDR, 32'd0, "SNAP_CTRL cleared");
+
+    // Armed bit, with the apply far ahead
+    reg_write(APPLY_AT_ADDR, 32'(count_now + 100000));
+    reg_write(APPLY_ADDR, 32'hFFFF_FFFD);
+    expect_read(APPLY_ADDR, 32'h1, "APPLY armed with the reserved bits set");
+    reg_write(APPLY_ADDR, 32'h0);
+    expect_read(APPLY_ADDR, 32'h0, "APPLY disarmed");
+
+    // Read-only registers ignore writes
+    progress("read-only registers");
+    reg_write(STATUS_ADDR, 32'hFFFF_FFFF);
+    expect_read(STATUS_ADDR, 32'h0, "STATUS after a write of ones");
+    reg_write(SNAP_PTR_ADDR, 32'hFFFF_FFFF);
+    expect_read(SNAP_PTR_ADDR, 32'h0, "SNAP_PTR after a write");
+    reg_write(FFT_RESULT_ADDR, 32'hFFFF_FFFF);
+    expect_read(FFT_RESULT_ADDR, 32'h0, "FFT_RESULT after a write");
+    reg_write(FFT_PEAK_ADDR, 32'hFFFF_FFFF);
+    expect_read(FFT_PEAK_ADDR, 32'h0, "FFT_PEAK after a write");
+    reg_write(COUNT_ADDR, 32'h0);
+    reg_read(COUNT_ADDR, data);
+    for (int t = 0; t < 8; t++) begin
+      reg_write(coef_re_addr(t), 32'hFFFF_FFFF);
+      reg_write(coef_im_addr(t), 32'hFFFF_FFFF);
+    end
+    read_coefficients(re, im);
+    for (int t = 0; t < 8; t++)
+      if (re[t] != 0 || im[t] != 0)
+        fail($sformatf("tile %0d coefficient %0d %0d after writes to COEF_RE and COEF_IM", t, re[t], im[t]));
+
+    // Twiddle window, one burst of words drawn at random
+    progress("twiddle window, 256 words");
+    for (int e = 0; e < 256; e++)
+      burst_data[e] = rand32();
+    ahb_write_burst(twiddle_addr(0), 256);
+    for (int e = 0; e < 256; e++)
+      expect_read(twiddle_addr(e), burst_data[e], $sformatf("twiddle word %0d", e));
+
+    // Ring window, low word then high word of every entry
+    progress("ring window, 256 entries");
+    foreach (ring_words[i])
+      ring_words[i] = rand32();
+    for (int e = 0; e < 256; e++) begin
+      reg_write(ring_lo_addr(e), ring_words[2 * e]);
+      reg_write(ring_hi_addr(e), ring_words[2 * e + 1]);
+    end
+    for (int e = 0; e < 256; e++) begin
+      expect_read(ring_lo_addr(e), ring_words[2 * e], $sformatf("RING_LO[%0d]", e));
+      expect_read(ring_hi_addr(e), ring_words[2 * e + 1], $sformatf("RING_HI[%0d]", e));
+    end
+
+    // Coefficients of every tile once they adapt
+    progress("coefficients of every tile");
+    two_tone_stimulus(900.0, 350.0, freq_word(310.0), 32'd121 << 22);
+    reg_write(trk_freq_addr(0), freq_word(310.0));
+    reg_write(trk_freq_addr(1), 32'd121 << 22);
+    stage_all_tiles(3);
+    apply_armed(120, at);
+    wait_count(at + 800);
+    read_coefficients(re, im);
+    check_sign_extension(re, im);
+    for (int t = 0; t < 8; t++)
+      if (re[t] == 0 && im[t] == 0)
+        fail($sformatf("tile %0d coefficient still zero after 800 cycles of adaptation", t));
+    expect_read(tile_cfg_addr(5), tile_word(1'b1, 1'b1, 1'b1, 1'b0, 7, 3), "TILE_CFG[5] after the apply");
+  endtask
+
+  // reset_fft run
+
+  // Capture a tone on one bin and reset the clk domain offset cycles into the transform,
+  // by a one-cycle pulse of rst_n or by a long reset. A capture of a tone on another bin
+  // must then find that bin and seed tracker A with it.
+  task automatic fft_reset_case(input int offset, input logic pulse, input int old_bin, input int new_bin);
+    longint      at;
+    logic [31:0] data;
+    tone_freq[0] = 32'(old_bin) << 22;
+    tone_phase[0] = rand32();
+    reg_write(FFT_CTRL_ADDR, fft_word(1'b1, 1'b0, 1'b1, 4));
+    apply_armed(120, at);
+    if (pulse)
+      rst_pulse_count = at + offset;
+    wait_count(at + 20);
+    reg_read(STATUS_ADDR, data);
+    if (data[0] !== 1'b1)
+      fail($sformatf("STATUS %08h: FFT_BUSY clear after the capture's apply", data));
+    if (pulse) begin
+      progress($sformatf("one-cycle rst_n pulse %0d cycles after the capture of bin %0d", offset, old_bin));
+    end else begin
+      wait_count(at + offset);
+      progress($sformatf("rst_n low %0d cycles after the capture of bin %0d", offset, old_bin));
+      rst_assert_req = 1'b1;
+    end
+    while (running)
+      @(posedge clk);
+    if (!pulse) begin
+      wait_hclk(8);
+      rst_release_req = 1'b1;
+    end
+    while (!running)
+      @(posedge clk);
+
+    // Idle and without a result after the reset, with the twiddles kept
+    wait_count(30);
+    expect_read(STATUS_ADDR, 32'd0, "STATUS after a reset in the transform");
+    expect_read(FFT_RESULT_ADDR, 32'd0, "FFT_RESULT after a reset in the transform");
+    expect_read(FFT_PEAK_ADDR, 32'd0, "FFT_PEAK after a reset in the transform");
+    expect_read(twiddle_addr(old_bin & 255), twiddle_word(old_bin & 255), "twiddle word kept through the reset");
+
+    // New capture
+    tone_freq[0] = 32'(new_bin) << 22;
+    reg_write(FFT_CTRL_ADDR, fft_word(1'b1, 1'b0, 1'b1, 4));
+    apply_armed(120, at);
+    progress($sformatf("capture of bin %0d at COUNT %0d after the reset", new_bin, at));
+    fft_wait(at);
+    check_fft_result(new_bin, "capture after a reset in the transform");
+    check_fft_peak(800.0, "capture after a reset in the transform");
+    expect_read(STATUS_ADDR, 32'h4, "STATUS after the capture");
+    expect_read(trk_freq_addr(0), 32'(new_bin) << 22, "tracker A seeded after a reset in the transform");
+    expect_read(IRQ_STATUS_ADDR, 32'h1, "FFT_DONE of the capture after the reset");
+    reg_write(IRQ_STATUS_ADDR, 32'h1);
+  endtask
+
+  task automatic run_reset_fft();
+    tone_amp[0] = 800.0;
+    tone_amp[1] = 0.0;
+    spur_count = 0;
+    noise_amp = 2;
+    reg_write(IRQ_ENABLE_ADDR, 32'h1);
+    load_twiddles();
+
+    // Long reset and pulse in the stages, pulse in the capture, long reset in the search
+    fft_reset_case(2000, 1'b0, 150, 203);
+    fft_reset_case(3100, 1'b1, 203, 77);
+    fft_reset_case(150, 1'b1, 77, 321);
+    fft_reset_case(5650, 1'b0, 321, 150);
+  endtask
+
+  // reset_first run
+
+  // Time of the clk edge that ends the domain's reset. The release is known four clk edges
+  // ahead, which leaves time to meet the hclk edge before it.
+  task automatic clk_exit_time(output realtime exit_time);
+    do begin
+      @(posedge clk);
+      #(DRIVE_SKEW);
+    end while (start_edge <= clk_edge);
+    exit_time = $realtime - DRIVE_SKEW + real'(start_edge - clk_edge) * clk_period;
+  endtask
+
+  // Write the tile registers back to back, the first address phase taken on the first hclk
+  // edge after the clk domain leaves reset. The slave ends each with ERROR and writes
+  // nothing until it takes clk-domain transfers again, which it must do from the bound on.
+  task automatic writes_from_exit(input realtime exit_time, input realtime bound, input string what);
+    logic [31:0] value[8];
+    logic        okay[8];
+    logic [31:0] rdata;
+    logic        resp;
+    realtime     taken;
+    int          errors_seen;
+    @(posedge hclk);
+    while ($realtime + hclk_period <= exit_time)
+      @(posedge hclk);
+    if ($realtime > exit_time)
+      fail($sformatf("%s: hclk edge before the end of the reset missed", what));
+    ahb_edge_time = $realtime;
+    errors_seen = 0;
+    for (int t = 0; t < 8; t++) begin
+      value[t] = tile_word(1'b1, 1'(t % 2), 1'b1, 1'b0, t + 2, 15 - t);
+      bus_raw(1'b1, tile_cfg_addr(t), value[t], rdata, resp);
+      taken = ahb_issue_time + hclk_period;
+      okay[t] = (resp === 1'b0);
+      if (okay[t])
+        note_write(tile_cfg_addr(t), value[t]);
+      else
+        errors_seen = errors_seen + 1;
+      if (t == 0 && okay[t])
+        progress($sformatf("%s: first write taken %0.3f ns after the reset ended, OKAY", what, taken - exit_time));
+      else if (t == 0)
+        progress($sformatf("%s: first write taken %0.3f ns after the reset ended, ERROR", what, taken - exit_time));
+      if (!okay[t] && taken >= bound - 0.001)
+        fail($sformatf("%s: write taken %0.3f ns after the reset ended got ERROR, bound %0.3f ns",
+                       what, taken - exit_time, bound - exit_time));
+      if (!okay[t] && t > 0 && okay[t - 1])
+        fail($sformatf("%s: ERROR after an OKAY", what));
+    end
+    progress($sformatf("%s: %0d writes ended with ERROR before the first OKAY", what, errors_seen));
+    for (int t = 0; t < 8; t++)
+      expect_read(tile_cfg_addr(t), okay[t] ? value[t] : 32'd0, $sformatf("%s: TILE_CFG[%0d]", what, t));
+  endtask
+
+  // Hold hresetn low for low_edges hclk edges, with no transfer open, and stop on the last
+  // reset edge, so that the next transfer's address phase is the first after the reset
+  task automatic hclk_reset(input int low_edges);
+    realtime fall;
+    @(posedge hclk);
+    fall = $realtime;
+    #(DRIVE_SKEW);
+    hresetn = 1'b0;
+    status_ref = 2'b00;
+    status_unknown = 2'b00;
+    enable_ref = 2'b00;
+    irq_settle_until = fall + 2.5 * hclk_period;
+    hreset_from = fall + 3.0 * hclk_period;
+    hreset_to = 1.0e9;
+    progress($sformatf("hresetn low for %0d hclk edges", low_edges));
+    while ($realtime < fall + real'(low_edges) * hclk_period - 0.1)
+      @(posedge hclk);
+    #(DRIVE_SKEW);
+    hresetn = 1'b1;
+    hreset_to = fall + real'(low_edges + 2) * hclk_period;
+    repeat (2)
+      @(posedge hclk);
+    ahb_edge_time = $realtime;
+  endtask
+
+  task automatic run_reset_first();
+    realtime     exit_time;
+    logic [31:0] data;
+    logic [31:0] rdata;
+    logic        resp;
+    two_tone_stimulus(900.0, 350.0, freq_word(310.0), 32'd121 << 22);
+    valid_gap_permille = 50;
+
+    // hclk register in the first cycle after hresetn
+    reg_write(IRQ_ENABLE_ADDR, 32'h3);
+    hclk_reset(4);
+    bus_raw(1'b1, IRQ_ENABLE_ADDR, 32'h2, rdata, resp);
+    if (resp !== 1'b0 || last_waits != 0)
+      fail($sformatf("IRQ_ENABLE write in the first cycle after hresetn: resp %b after %0d wait states",
+                     resp, last_waits));
+    else
+      note_write(IRQ_ENABLE_ADDR, 32'h2);
+    expect_read(IRQ_ENABLE_ADDR, 32'h2, "IRQ_ENABLE written in the first cycle after hresetn");
+
+    // clk-domain read in the first cycle after hresetn
+    hclk_reset(3);
+    reg_read(COUNT_ADDR, data);
+    progress($sformatf("COUNT read in the first cycle after hresetn: %0d", data));
+    hclk_reset(6);
+    reg_write(tile_cfg_addr(6), tile_word(1'b0, 1'b1, 1'b1, 1'b0, 4, 9));
+    expect_read(tile_cfg_addr(6), tile_word(1'b0, 1'b1, 1'b1, 1'b0, 4, 9), "TILE_CFG[6] written in the first cycle after hresetn");
+
+    // Long clk reset
+    progress("rst_n low, writes from the first cycle after it");
+    rst_assert_req = 1'b1;
+    while (running)
+      @(posedge clk);
+    wait_hclk(8);
+    rst_release_req = 1'b1;
+    clk_exit_time(exit_time);
+    writes_from_exit(exit_time, exit_time + 2.0 * clk_period + 3.0 * hclk_period, "long clk reset");
+
+    // One-cycle pulse: the status round trip adds up to four hclk cycles to the bound
+    progress("one-cycle rst_n pulse, writes from the first cycle after it");
+    rst_pulse_count = count_now + 40;
+    clk_exit_time(exit_time);
+    writes_from_exit(exit_time, exit_time + 2.0 * clk_period + 7.0 * hclk_period, "one-cycle clk reset");
+
+    // Both resets, hresetn released first: the clk-domain access in its first cycle finds
+    // the clk domain still in reset
+    progress("both resets, hresetn released first");
+    rst_assert_req = 1'b1;
+    while (running)
+      @(posedge clk);
+    hclk_reset(4);
+    expect_read(ID_ADDR, ID_VALUE, "ID in the first cycle after hresetn with the clk domain in reset");
+    if (last_waits != 0)
+      fail("ID read with wait states after hresetn");
+    expect_error(1'b0, COUNT_ADDR, 3'd2, "COUNT read after hresetn with the clk domain in reset");
+    expect_error(1'b1, tile_cfg_addr(2), 3'd2, "write after hresetn with the clk domain in reset");
+    wait_hclk(4);
+    rst_release_req = 1'b1;
+    clk_exit_time(exit_time);
+    writes_from_exit(exit_time, exit_time + 2.0 * clk_period + 3.0 * hclk_period, "clk reset after hresetn");
+    expect_read(IRQ_ENABLE_ADDR, 32'h0, "IRQ_ENABLE after both resets");
+    wait_count(count_now + 200);
+  endtask
+
   // Main
   initial begin : main
     longint phase_ps;
@@ -2622,6 +3014,9 @@ module hsc_tb;
       end
       "clean_tone": run_clean_tone();
       "reset_pulse": run_reset_pulse();
+      "readback": run_readback();
+      "reset_fft": run_reset_fft();
+      "reset_first": run_reset_first();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 

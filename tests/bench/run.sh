@@ -21,6 +21,10 @@ runs=(
   "+test=sram_rewrite"
   "+test=clean_tone"
   "+test=reset_pulse"
+  # Sign-off takes the twelve above, so these run here only
+  "+test=readback"
+  "+test=reset_fft"
+  "+test=reset_first"
 )
 
 # Build the bench

@@ -135,6 +135,21 @@ patched_files() {
   done >"$out/selftest/$name/files.txt"
 }
 
+# Give the physical cells of netlists port-only models, and refuse any other cell
+# that no model file defines
+physical_models() {
+  local models=$1
+  shift
+  local lefs
+  if ! lefs=$(echo 'source flow/common/platform.tcl; puts [join $cell_lefs]' | tclsh 2>&1); then
+    echo "reset x: no cell LEF list from flow/common/platform.tcl: $lefs"
+    return 1
+  fi
+  # shellcheck disable=SC2086
+  python3 tests/reset_x/physical_cells.py "$models" --lef $lefs \
+    --models "$out/cells.v" "$standard_gate" "${memories[@]}" --netlists "$@" | sed 's/^/  /'
+}
+
 # Expect a patched bench to fail with an unknown output or read
 expect_x() {
   local name=$1
@@ -169,12 +184,56 @@ if ((selftest)); then
   mapfile -t register_files <"$out/selftest/register_without_reset/files.txt"
   expect_x register_without_reset "${register_files[@]}" "$standard_gate" "${memories[@]}" "$bench"
 
+  # Move the residual lane select's index out of range, as the mutant of its shift (22)
+  # does. Verilator keeps only the index bits that the vector needs, so the testbench
+  # cannot see it, and the four-state simulation must.
+  patched_files lane_index_out_of_range rtl/hsc_lane_select.sv \
+    "y_data\[16\*residual_lane +: 16\]" "y_data[\$signed({1'b1, residual_lane, 4'h0}) +: 16]" \
+    || fail "self-test patch"
+  mapfile -t lane_files <"$out/selftest/lane_index_out_of_range/files.txt"
+  expect_x lane_index_out_of_range "${lane_files[@]}" "$standard_gate" "${memories[@]}" "$bench"
+
+  # Give a netlist a cell that neither the platform nor the project models
+  echo "reset x: self-test unknown_cell"
+  selftest_dir=$out/selftest/unknown_cell
+  mkdir -p "$selftest_dir"
+  HSC_CELLS=$out/cells.v timeout 300 yosys -q -c scripts/scan_sim_cells.tcl >"$logs/cells.log" 2>&1 \
+    || fail "cell models, log $logs/cells.log"
+  cat >"$selftest_dir/netlist.v" <<'NETLIST'
+// Physical cells and one cell of no library
+module hsc_physical_selftest (input a, output y);
+  TAPCELL_ASAP7_75t_L tap ();
+  FILLERxp5_ASAP7_75t_L filler ();
+  DECAPx10_ASAP7_75t_SL decap ();
+  BUFx2_ASAP7_75t_L buffer (.A(a), .Y(y));
+  HSC_UNKNOWN_ASAP7_75t_L unknown (.A(a));
+endmodule
+NETLIST
+  grep -v HSC_UNKNOWN "$selftest_dir/netlist.v" >"$selftest_dir/netlist_known.v"
+  physical_models "$selftest_dir/physical.v" "$selftest_dir/netlist.v" >"$logs/unknown_cell.log"
+  status=$?
+  cat "$logs/unknown_cell.log"
+  if ((status == 0)); then
+    echo "reset x: self-test unknown_cell was not rejected"
+    failures=$((failures + 1))
+  elif ! grep -q "no model for HSC_UNKNOWN_ASAP7_75t_L" "$logs/unknown_cell.log"; then
+    echo "reset x: self-test unknown_cell failed for another reason"
+    failures=$((failures + 1))
+  elif physical_models "$selftest_dir/physical_known.v" "$selftest_dir/netlist_known.v" \
+      && iverilog -g2012 -o "$selftest_dir/known.vvp" -s hsc_physical_selftest "$out/cells.v" \
+        "$selftest_dir/physical_known.v" "$selftest_dir/netlist_known.v" >"$logs/unknown_cell_compile.log" 2>&1; then
+    echo "reset x: self-test unknown_cell rejected the unknown cell and modelled the physical ones"
+  else
+    echo "reset x: self-test unknown_cell could not model the physical cells, log $logs/unknown_cell_compile.log"
+    failures=$((failures + 1))
+  fi
+
   echo "reset x: ran $((SECONDS - start)) s"
   if ((failures)); then
     echo "RESETX SELFTEST FAIL"
     exit 1
   fi
-  echo "RESETX SELFTEST PASS: both patched copies showed unknown outputs"
+  echo "RESETX SELFTEST PASS: the patched copies showed unknown outputs and the unknown cell was refused"
   exit 0
 fi
 
@@ -190,7 +249,9 @@ if ((netlist)); then
   echo "reset x: cell models"
   HSC_CELLS=$out/cells.v timeout 300 yosys -q -c scripts/scan_sim_cells.tcl >"$logs/cells.log" 2>&1 \
     || fail "cell models, log $logs/cells.log"
-  gate_sources=("$out/cells.v" "${memories[@]}" "$out/tile.v" "$out/top.v" "$bench")
+  physical_models "$out/physical.v" "$out/tile.v" "$out/top.v" \
+    || fail "a cell of the netlists has no simulation model"
+  gate_sources=("$out/cells.v" "$out/physical.v" "${memories[@]}" "$out/tile.v" "$out/top.v" "$bench")
   check netlist "$standard_gate" "${gate_sources[@]}" >"$logs/netlist.out" &
   standard_pid=$!
   check netlist_strict "$strict_gate" "${gate_sources[@]}" >"$logs/netlist_strict.out" &
