@@ -260,9 +260,9 @@ ci:
 
 # Own checks by simulation
 # The scan simulation traces and shifts every chain of the routed databases.
-# The reset simulation runs the RTL in four states, the netlist variant the
-# synthesized netlists of both levels.
-.PHONY: scan-sim scan-sim-selftest reset-x reset-x-netlist reset-x-selftest
+# The reset simulation runs the RTL in four states, the netlist variants the
+# synthesized and the routed netlists of both levels.
+.PHONY: scan-sim scan-sim-selftest reset-x reset-x-netlist reset-x-final reset-x-selftest
 scan-sim: $(TILE_DIR)/final.odb $(TOP_DIR)/final.odb
 	@scripts/scan_shift_sim.sh $^
 
@@ -273,6 +273,9 @@ reset-x:
 	@tests/reset_x/run.sh
 
 reset-x-netlist: $(TOP_DIR)/synth.v $(TILE_DIR)/synth.v
+	@tests/reset_x/run.sh --netlist $^
+
+reset-x-final: $(TOP_DIR)/final.v $(TILE_DIR)/final.v
 	@tests/reset_x/run.sh --netlist $^
 
 reset-x-selftest:
@@ -292,6 +295,18 @@ flat-selftest: $(FLAT_INPUTS)
 slvt-share: $(TILE_DIR)/final.odb $(TOP_DIR)/final.odb
 	@HSC_TILE_ODB=$(TILE_DIR)/final.odb HSC_TOP_ODB=$(TOP_DIR)/final.odb \
 	  $(OPENROAD) -no_init -exit scripts/slvt_share.tcl
+
+# Timing views against the layout at the ports, each level at each corner
+.PHONY: views-check views-check-selftest
+VIEWS_ENV = THREADS=2 HSC_TILE_DIR=$(TILE_DIR) HSC_TOP_DIR=$(TOP_DIR)
+VIEWS_INPUTS = $(TILE_DIR)/final.v $(TILE_SPEF) $(TILE_DIR)/$(TILE)_ss.lib $(TILE_DIR)/$(TILE)_ff.lib \
+  $(TILE_DIR)/$(TILE)_tt.lib $(TOP_DIR)/final.v $(TOP_SPEF) $(TOP_DIR)/$(TOP)_ss.lib $(TOP_DIR)/$(TOP)_ff.lib
+
+views-check: $(VIEWS_INPUTS)
+	@$(VIEWS_ENV) sta -no_init -no_splash -exit scripts/views_check.tcl
+
+views-check-selftest: $(TILE_DIR)/final.v $(TILE_SPEF) $(TILE_DIR)/$(TILE)_ss.lib
+	@$(VIEWS_ENV) HSC_VIEWS_ROLE=selftest sta -no_init -no_splash -exit scripts/views_check.tcl
 
 # Both levels to GDS and views, then sign-off and the own checks
 .PHONY: signoff

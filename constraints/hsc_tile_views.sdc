@@ -9,9 +9,10 @@ create_clock -name clk -period $period [get_ports clk]
 set_propagated_clock [get_clocks clk]
 
 # On-chip variation
-# The derates stay, so that the check arcs carry the tile's own share as
-# flat timing would. The top derates the output arcs again, which costs a few
-# picoseconds at most.
+# write_timing_model leaves these derates out of the view, so its check arcs
+# and clock-to-output carry the tile's delays without them, and the top
+# derates only the output arcs. They stay so that the layout timed with this
+# SDC matches sign-off, which make views-check compares the view with.
 set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay

@@ -11,6 +11,9 @@ create_clock -name hclk -period $hclk_period [get_ports hclk]
 set_propagated_clock [get_clocks {clk hclk}]
 
 # On-chip variation
+# write_timing_model leaves these derates out of the view. They stay so that
+# the layout timed with this SDC matches sign-off, which make views-check
+# compares the view with.
 set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay

@@ -42,9 +42,11 @@ check "floorplan and scan targets" make THREADS="$threads" floorplan-check
 check "bit slices on the routed tile" make THREADS="$threads" tile-bitslice-final
 check "scan shift through every chain" make scan-sim
 check "four-state reset, RTL" make reset-x
-check "four-state reset, netlists" make reset-x-netlist
+check "four-state reset, synthesized netlists" make reset-x-netlist
+check "four-state reset, routed netlists" make reset-x-final
 check "flat timing and clock levels" make flat-timing
 check "SLVT share" make THREADS="$threads" slvt-share
+check "timing views against the layout" make views-check
 
 echo
 grep '^fail' "$results" | sed 's/^fail /failed: /'

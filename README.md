@@ -158,12 +158,14 @@ It takes about 20 minutes on 15 cores. Other targets:
 | `make reset-x`, `make reset-x-netlist` | four-state reset simulation in Icarus, RTL and netlists |
 | `make flat-timing` | flat timing of the top with all tiles expanded, and clock arrival across the tile ports |
 | `make slvt-share` | SLVT share of each level and of the whole block |
+| `make views-check` | each level's Liberty views against its layout at the ports, at every corner |
 | `tests/bench/run.sh` | the twelve testbench runs |
 | `tests/model/run.sh` | the model's self-test |
 
 Each own check has a self-test that shows it failing on a broken input
 (`make scan-sim-selftest`, `make reset-x-selftest`, `make flat-selftest`,
-`make tile-bitslice-selftest`, and `HSC_SLVT_LIMIT=1` for the SLVT share).
+`make tile-bitslice-selftest`, `make views-check-selftest`, and
+`HSC_SLVT_LIMIT=1` for the SLVT share).
 
 `build/` is where every result goes. Point it at a cache folder by hand if you
 want results to survive a fresh checkout. The tile's stages run on 8 threads
@@ -182,6 +184,8 @@ KLayout, with the ASAP7 platform of OpenROAD-flow-scripts under `$FLOW_HOME`.
 * `doc/spec.rst`: the specification, with the floorplan and clocking.
 * `doc/interface.rst`: ports and registers, and the outcome wherever requests
   meet.
+* `doc/integration.rst`: placing the block in the chip, with its pins,
+  clocks, resets, budgets, supply, scan chains and hand-off views.
 * `doc/design_review.rst`: the review table.
 * `runs/README.rst`: the table of runs and a record of each run that decided
   something.
