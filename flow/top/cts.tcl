@@ -5,6 +5,7 @@ source [file dirname [file normalize [info script]]]/settings.tcl
 set scripts_dir [file normalize [file dirname [info script]]/../../scripts]
 set report_dir $::env(HSC_REPORTS)
 source $scripts_dir/clock_gates.tcl
+source $scripts_dir/clock_groups.tcl
 
 read_libraries
 read_macro_libraries
@@ -336,6 +337,78 @@ retime_tree
 split_far_leaves $block $clock_buffers 40.0
 retime_tree
 
+# Move port registers far off the port mean onto a neighbour's leaf
+# Sign-off holds every register on a port path within 44.4 ps of their mean
+# arrival. The dout_valid register sat alone on a leaf 47.2 ps after that
+# mean at SS (run top-19), while the dout_data registers beside it were
+# within it. A register more than 25 ps off at SS or FF tries the leaves of
+# the eight nearest port registers and keeps the one nearest the mean at
+# both corners.
+proc port_register_arrivals {names} {
+  set result {}
+  foreach name $names {
+    dict set result $name [list [clock_arrival_ps $name/CLK] [fast_arrival_ps $name/CLK]]
+  }
+  return $result
+}
+proc port_error {name slow_mean fast_mean} {
+  set slow [expr {[clock_arrival_ps $name/CLK] - $slow_mean}]
+  set fast [expr {[fast_arrival_ps $name/CLK] - $fast_mean}]
+  return [expr {max(abs($slow), abs($fast))}]
+}
+set port_names {}
+dict for {name instance} [port_registers] {
+  dict set port_names $name [sta::sta_to_db_inst $instance]
+}
+set arrivals [port_register_arrivals [dict keys $port_names]]
+set slow_mean [expr {[tcl::mathop::+ {*}[lmap {name times} $arrivals {lindex $times 0}]] / [dict size $arrivals]}]
+set fast_mean [expr {[tcl::mathop::+ {*}[lmap {name times} $arrivals {lindex $times 1}]] / [dict size $arrivals]}]
+puts [format "Port registers: %d, mean arrival %.1f ps at SS and %.1f ps at FF" [dict size $arrivals] $slow_mean $fast_mean]
+dict for {name inst} $port_names {
+  set error [port_error $name $slow_mean $fast_mean]
+  if {$error <= 25.0} {
+    continue
+  }
+  set clock_pin [$inst findITerm CLK]
+  set original [$clock_pin getNet]
+  lassign [$inst getLocation] x0 y0
+  set ranked {}
+  dict for {other other_inst} $port_names {
+    set net [[$other_inst findITerm CLK] getNet]
+    if {$net eq $original} {
+      continue
+    }
+    lassign [$other_inst getLocation] x1 y1
+    lappend ranked [list $net [expr {abs($x1 - $x0) + abs($y1 - $y0)}]]
+  }
+  set tried {}
+  set best $original
+  set best_error $error
+  foreach candidate [lsort -integer -index 1 $ranked] {
+    set net [lindex $candidate 0]
+    if {[dict exists $tried $net]} {
+      continue
+    }
+    dict set tried $net 1
+    if {[dict size $tried] > 8} {
+      break
+    }
+    $clock_pin disconnect
+    $clock_pin connect $net
+    retime_tree
+    set trial [port_error $name $slow_mean $fast_mean]
+    if {$trial < $best_error} {
+      set best $net
+      set best_error $trial
+    }
+  }
+  $clock_pin disconnect
+  $clock_pin connect $best
+  retime_tree
+  puts [format "Port registers: %s moved from %s to %s, %.1f ps off the mean, %.1f before" \
+    $name [$original getName] [$best getName] $best_error $error]
+}
+
 repair_clock_nets
 detailed_placement
 estimate_parasitics -placement
@@ -411,6 +484,7 @@ foreach clock {clk hclk} {
   }
 }
 close $handle
+report_clock_groups $block [file join $report_dir clock_groups_cts.txt]
 
 # Count SLVT cells among the standard cells
 set cells 0
@@ -429,7 +503,7 @@ set handle [open [file join $report_dir flavours_cts.txt] w]
 puts $handle [format "cells       %d\nslvt_cells  %d\nslvt_pct    %.1f" $cells $fast [expr {100.0 * $fast / $cells}]]
 close $handle
 
-foreach name {timing_cts.txt clock_cts.txt flavours_cts.txt} {
+foreach name {timing_cts.txt clock_cts.txt clock_groups_cts.txt flavours_cts.txt} {
   puts [exec head -n 40 [file join $report_dir $name]]
 }
 

@@ -2,7 +2,10 @@
 source [file dirname [file normalize [info script]]]/../common/openroad.tcl
 source [file dirname [file normalize [info script]]]/settings.tcl
 
+set scripts_dir [file normalize [file dirname [info script]]/../../scripts]
 set report_dir $::env(HSC_REPORTS)
+source $scripts_dir/clock_gates.tcl
+source $scripts_dir/clock_groups.tcl
 
 read_libraries
 read_macro_libraries
@@ -71,5 +74,20 @@ report_checks -path_delay max -scenes slow -fields {fanout capacitance slew} -di
 report_checks -path_delay min -scenes fast -group_path_count 10 -format end -digits 1 >> $timing
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $timing
 puts [exec head -n 30 $timing]
+
+# Keep the estimate for comparison with the extraction after routing
+# Global route read -4.8 ps and the routed top -167.7 ps (run top-19). The
+# estimated parasitics and the worst paths at this stage are compared net by
+# net with the final SPEF by scripts/rc_correlation.py.
+estimate_parasitics -global_routing -spef_file [file join $report_dir grt_estimate.spef]
+report_checks -path_delay max -scenes slow -group_path_count 50 -endpoint_path_count 1 \
+  -fields {fanout capacitance slew input_pins nets} -digits 1 > [file join $report_dir paths_grt.txt]
+report_clock_groups $block [file join $report_dir clock_groups_grt.txt]
+puts [exec cat [file join $report_dir clock_groups_grt.txt]]
+
+# Keep the global routes for the resizer of the ECO stage
+# The resizer builds its wire trees from global routes, which a routed
+# database does not hold (RSZ-0074 on top-19's routed top).
+write_global_route_segments [file rootname $::env(HSC_OUT)].segments
 
 write_stage $::env(HSC_OUT)

@@ -108,6 +108,11 @@ floorplan-check: $(TILE_DIR)/3_1_gpl.odb $(TOP_DIR)/3_1_gpl.odb
 	@THREADS=$(THREADS) HSC_IN=$(TOP_DIR)/3_1_gpl.odb HSC_TILE_ODB=$(TILE_AREA_ODB) \
 	  $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl
 
+# Via stacks on every supply rail of the spine and beside the SRAMs
+.PHONY: rail-stacks
+rail-stacks: $(TOP_DIR)/2_pdn.odb
+	@HSC_IN=$< $(OPENROAD) -no_init -exit scripts/rail_stacks.tcl
+
 clean-top:
 	rm -rf $(TOP_DIR)
 
@@ -125,7 +130,7 @@ top-views: $(TOP_DIR)/$(TOP).lef $(TOP_DIR)/$(TOP)_ss.lib $(TOP_DIR)/$(TOP)_ff.l
 
 # Clock tree, repair at both corners
 $(TOP_STAMPS)/cts: FORCE $(TOP_DIR)/3_place.odb
-	@$(STAMP) $@ $(TOP_DIR)/3_place.odb $(TILE_VIEWS) flow/top/cts.tcl scripts/clock_gates.tcl $(TOP_TCL) $(TOP_SDC) -- \
+	@$(STAMP) $@ $(TOP_DIR)/3_place.odb $(TILE_VIEWS) flow/top/cts.tcl scripts/clock_gates.tcl scripts/clock_groups.tcl $(TOP_TCL) $(TOP_SDC) -- \
 	  "threads=$(TOP_THREADS)" "openroad=$(OPENROAD_VERSION)"
 
 $(TOP_DIR)/4_cts.odb: $(TOP_STAMPS)/cts
@@ -134,7 +139,7 @@ $(TOP_DIR)/4_cts.odb: $(TOP_STAMPS)/cts
 
 # Global routing and repair with its parasitics
 $(TOP_STAMPS)/grt: FORCE $(TOP_DIR)/4_cts.odb
-	@$(STAMP) $@ $(TOP_DIR)/4_cts.odb $(TILE_VIEWS) flow/top/grt.tcl $(TOP_TCL) $(TOP_SDC) -- \
+	@$(STAMP) $@ $(TOP_DIR)/4_cts.odb $(TILE_VIEWS) flow/top/grt.tcl scripts/clock_gates.tcl scripts/clock_groups.tcl $(TOP_TCL) $(TOP_SDC) -- \
 	  "threads=$(TOP_THREADS)" "openroad=$(OPENROAD_VERSION)"
 
 $(TOP_DIR)/5_grt.odb: $(TOP_STAMPS)/grt
