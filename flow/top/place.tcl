@@ -59,14 +59,14 @@ if {[llength $reset_buffers]} {
   remove_buffers {*}$reset_buffers
 }
 
-# Repair slew, capacitance and fanout
-repair_design
+# Repair slew, capacitance, fanout and long wires
+repair_design -max_wire_length $max_wire_length
 
 # Repair setup at the slow corner, swapping to SLVT where that serves
 repair_timing -setup -repair_tns 100
 
 # Repair the slew that setup repair left on long wires
-repair_design
+repair_design -max_wire_length $max_wire_length
 
 # Legalize
 detailed_placement

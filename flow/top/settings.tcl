@@ -29,6 +29,13 @@ set pin_layers {M4 M6}
 # Placement
 set place_density 0.45
 
+# Repair
+# Nothing split long wires, so a BUFx12 drove 113 um of spine wire to a
+# tracker's loads at 364 ps of slew and a BUFx24 drove 267 um to scan_out[4]
+# (473 ps of wire delay) at global route (run top-20). About 100 um of M4 is
+# 19 fF and 2 kOhm, which a BUFx4 drives within the slew limit.
+set max_wire_length 100
+
 # Read the macros' timing views at every flow corner
 # The SRAM views are typical-only, so each corner reads the same file. The
 # tile's views exist once the tile flow has written them.
