@@ -12,21 +12,21 @@ AHB-Lite port on a 400 MHz fabric clock.
 ![Routed top level, run top-19](runs/top_route.png)
 
 The design is **not signed off**. The tile is hardened to GDS, LEF and
-Liberty and its `signoff run` gives SIGNOFF PASS (run tile-06, rebuilt and
-passed again from commit 157e9b7 with byte-identical views). The top reaches
-GDS, netlist, SPEF, LEF and Liberty through make. Run top-19 (commit
-d501443), pictured above, carries the split phase add of commit 5e714bf and
-is routed with no violation: top-18's main routing rounds stopped on 17
-markers, and the repair stage of commit d501443 cleared them over the kept
-wires. Its `signoff run`, run whole from its own checkout after the tile's
-sign-off was run again, gives SIGNOFF OPEN: 25 checks pass, DRC, LVS,
-routing, equivalence, crossings, gate-level simulation, power and mutants
-among them, and four stay open, each with its row in `signoff/pending`:
-setup at SS (-116.1 ps, 103 endpoints in the FFT butterfly, the register
-bus's read data and the subtract and input registers), 12 slew pins, one
-output register's clock skew (47.2 ps against 44.4 ps) and static drop on
-VDD (2.08% against 2.0%; VSS 1.72%). What still fails is listed in
-`signoff/pending` and below. The RTL is frozen from commit 1e0902b.
+Liberty and its `signoff run` gives SIGNOFF PASS (run tile-06, rebuilt from
+synthesis on commit 93ea466 with the same figures). The top reaches GDS,
+netlist, SPEF, LEF and Liberty through make. Its last whole sign-off is that
+of run top-19 (commit d501443), pictured above, routed with no violation:
+SIGNOFF OPEN, with 25 checks passing (DRC, LVS, routing, equivalence,
+crossings, gate-level simulation, power and mutants among them) and four
+open, each with its row in `signoff/pending`: setup at SS (-116.1 ps, 103
+endpoints), 12 slew pins, one output register's clock skew (47.2 ps against
+44.4 ps) and static drop on VDD (2.08% against 2.0%). Since then the RTL has
+two changes after freeze with top-19's report as their reason (commits
+2b8875d and 93ea466), the power grid gives the spine's outer rails their
+via stacks (commit a7f2a5b), and run top-20 rebuilt the top to global route
+(-81.7 ps at SS on long unbuffered wires, which the flow now splits); it is
+not yet routed. The locked limits now also hold each level's outline: the
+tile meets its 7,913 um2, the top misses 84,800 um2 at 87,494 um2.
 
 ## Targets and measured results
 
@@ -41,14 +41,16 @@ specification's uncertainty, on extracted parasitics after routing.
 | input to output latency | at most 4 cycles | 4 | bench `workload` |
 | LMS loop | at most 16 cycles | 12 | bench `workload` |
 | capture, transform and search | at most 7,000 cycles | 5,836 (to `irq`) | bench `workload` |
-| output bit-exact with the model | every cycle of every run | 12 of 12 runs | bench, on RTL and on the tile's netlists (gatesim) |
+| output bit-exact with the model | every cycle of every run | 15 of 15 bench runs on the RTL of commit 93ea466, 12 of 12 in sign-off on the tile's netlists (gatesim) | `tests/bench/run.sh`, tile sign-off |
 | coverage | 90% of lines and branches | top 99.4% and 98.9%, tile 100% and 96.9% | sign-off, commit ede1dc5 |
 | mutants caught | 85% of 30, 70% of 20 in control | top 28 of 30 and 18 of 20, tile 28 of 30 and 20 of 20 | sign-off, commit 2fa3f72 |
 | tile cells (estimate) | about 27,000 | 36,453 synthesized, 40,270 placed | tile sign-off, run tile-05 |
 | top's own cells (estimate) | about 19,000 | 33,286 synthesized, 33,417 with the feeders kept apart | runs top-11, top-13 |
 | tile utilization at start | 58% | 57.7% | run tile-05 |
-| top utilization at start | 52% | 50.3% | run top-06 |
+| top utilization at start | 52% | 50.4% | runs top-06, top-20 |
 | top aspect ratio | about 2 to 1 | 430.9 x 203.0 um, 2.12 to 1 | run top-06 |
+| tile outline (locked goal) | at most 7,913 um2 | 7,912.9 um2 | tile sign-off, run tile-06 rebuilt |
+| top outline (locked goal) | at most 84,800 um2 | 87,494 um2, open | run top-19 |
 | tile setup at SS, 888.89 ps | slack at least 0 | +7.4 ps after a two-cell threshold-swap ECO (-0.7 ps before it) | tile sign-off, run tile-06 |
 | tile hold at SS and FF | slack at least 0 | +11.6 ps | tile sign-off, run tile-06 |
 | top setup and hold | slack at least 0 | -116.1 ps setup at SS (103 of 9,456 endpoints: FFT butterfly, register bus read data, subtract and input registers), +6.6 ps hold at FF; flat with the tiles -116.1 ps setup and +5.3 ps hold at FF | top sign-off and flat timing, run top-19 (commit d501443) |
@@ -64,7 +66,8 @@ specification's uncertainty, on extracted parasitics after routing.
 
 Closed: specification, interface and review table (R1 to R17); the
 bit-exact reference model with its own self-test; the full RTL, frozen from
-commit 1e0902b; the self-checking testbench with twelve runs, which catches
+commit 1e0902b, with two changes after freeze whose reason is run top-19's
+report; the self-checking testbench with fifteen runs (twelve in sign-off), which catches
 all but five of the mutants that sign-off draws (listed below); the hardened tile from RTL to
 GDS, LEF and Liberty at SS, FF and TT, with a threshold-swap ECO stage and its
 own sign-off run giving SIGNOFF PASS (28 checks, among them DRC, LVS, IR,
@@ -81,26 +84,37 @@ Open, each listed in `signoff/pending`:
 
 * The top does not close. Run top-19's `signoff run` fails on setup at SS
   (-116.1 ps, 103 endpoints), where global route read -4.8 ps on the same
-  paths. The worst path runs from the register bus's address to its read
-  data, and its launch clock arrives 104.7 ps after its capture clock. 79 of
-  the failing endpoints are in the FFT butterfly, the worst of them behind
-  the buffer tree of the synchronous reset from `rst_hold` (75.4 ps of the
-  same skew). Threshold swaps on the routed database recover 52 ps, and
-  `repair_timing` cannot run there, since the resizer needs the global
-  routes (RSZ-0074). Twelve pins at SS and one at TT are over the 320 ps
-  slew limit (worst 408 ps), and the `dout_valid` register's clock arrives
-  47.2 ps after the port registers' mean at SS, against 44.4 ps. Flat
-  timing with the tiles agrees on setup and passes hold (+5.3 ps at FF,
-  where top-13 read -10.3 ps). Hold, DRC, LVS, routing, equivalence,
-  crossings, gate-level simulation, power and mutants pass, and so do the
-  own scan shift, four-state reset (on the synthesized netlists) and SLVT
-  share checks.
-* Static drop on VDD is 2.08% in the spine's rows at the east edge, by the
-  output registers, and 1.72% on VSS, with the mesh stage of commit fa95be4
-  that puts every bump on a crossing of its own rail (`runs/README.rst`).
-  The spine's outer three rails on each side have 7 to 21 via stacks up to
-  M5 against 159 on its inner rails, because its M5 straps end at the tiles'
-  and SRAMs' halo.
+  paths. Its two worst groups, the register bus's read data and the FFT
+  butterfly behind the reset's buffer tree, are removed in the RTL since
+  (commits 2b8875d and 93ea466), but the rebuilt top-20 read -81.7 ps at
+  global route on long unbuffered wires (a 267 um wire to `scan_out[4]`, a
+  113 um tracker net), which the flow now bounds at 100 um; that change is
+  not yet judged at global route at the pinned thread count. The gap of up
+  to 160 ps between global route and routed timing is not explained yet: on
+  the tile the estimate is close (signal capacitance 0.98 of the
+  extraction) and pessimistic, so the cause lies in the spine's detours and
+  the clock's long branches, which top-20's routing is to measure.
+  Threshold swaps on the routed database recover 52 ps, and `repair_timing`
+  cannot run on a routed database in this OpenROAD build (RSZ-0074, or a
+  crash with extracted parasitics), so an ECO that sizes and buffers by its
+  own moves is being built. Twelve pins at SS and one at TT were over the
+  320 ps slew limit (worst 408 ps), and the `dout_valid` register's clock
+  arrived 47.2 ps after the port registers' mean at SS, against 44.4 ps; the
+  tree stage now moves such registers onto a neighbour's leaf. Flat timing
+  with the tiles agrees on setup and passes hold (+5.3 ps at FF).
+* Static drop on VDD was 2.08% beside the SRAM column at the spine's north
+  edge, and 1.72% on VSS (run top-19). The SRAM grid's 1.08 um halo had
+  stopped the M5 straps short of the outermost rails there, which had 7 and
+  10 via stacks; with a halo of three rows they have 21, like the rails
+  around them (commit a7f2a5b). The drop has not been measured since.
+* The tile's Liberty views, written by OpenSTA's `write_timing_model`, leave
+  out the 5% derates and take the minimum clock-to-output from the maximum
+  table, so `make views-check` finds them optimistic at sign-off conditions
+  by up to 48.7 ps in setup, 13.2 ps in hold and 26.6 ps in minimum
+  clock-to-output at SS.
+* The top's die is 87,494 um2 against the locked 84,800 um2. A proposal to
+  narrow the spine's cut at its cause, and its review with four serious
+  findings, are in `doc/proposal_spine_cut.rst` and `doc/design_review.rst`.
 * Routing the split phase add took five runs. Its spine needed more global
   routing rounds (top-15), a 12% reserve on M2 and M3 (top-17), a partial
   placement blockage over tile column 2 (top-18, commit b67fd30) and a
@@ -123,7 +137,8 @@ Open, each listed in `signoff/pending`:
   which is unknown in four-state simulation and in synthesis, but the
   two-state simulator that the mutant check uses keeps only the six index
   bits that a 64-bit vector needs, so it computes the original values and no
-  test in this testbench can show it.
+  test in this testbench can show it. The four-state reset simulation shows
+  it (`dout_data` unknown from cycle 588), as a case of its self-test.
 * Cell counts are above the estimates. The tile is 36,453 cells at the
   smallest accepted table depth, because the multipliers, the 1,008-bit delay
   line that aligns sine and cosine with the residual, and the synchronous
@@ -131,7 +146,7 @@ Open, each listed in `signoff/pending`:
   33,286 cells (33,417 with the feeders kept apart), mostly the two trackers' carry-save error products, the FFT
   and the spine registers. Placed, the block comes to about 360,000 cells
   against the 235,000 estimated.
-* Top utilization is 50.3% against the 52% start, because the die is set by
+* Top utilization is 50.4% against the 52% start, because the die is set by
   the tile columns and the 28.1 um spine, which global routing needs (a
   22 um spine overflowed by 48,016).
 
@@ -155,11 +170,11 @@ It takes about 20 minutes on 15 cores. Other targets:
 | `make floorplan-check` | utilization, pin sides, orientation, channels, keep-outs and layers of both levels |
 | `make tile-bitslice-final` | bit-slice rule on the routed tile |
 | `make scan-sim` | scan shift through every chain of the routed tile and top |
-| `make reset-x`, `make reset-x-netlist` | four-state reset simulation in Icarus, RTL and netlists |
+| `make reset-x`, `make reset-x-netlist`, `make reset-x-final` | four-state reset simulation in Icarus: RTL, synthesized and routed netlists |
 | `make flat-timing` | flat timing of the top with all tiles expanded, and clock arrival across the tile ports |
 | `make slvt-share` | SLVT share of each level and of the whole block |
 | `make views-check` | each level's Liberty views against its layout at the ports, at every corner |
-| `tests/bench/run.sh` | the twelve testbench runs |
+| `tests/bench/run.sh` | the fifteen testbench runs (sign-off runs the first twelve) |
 | `tests/model/run.sh` | the model's self-test |
 
 Each own check has a self-test that shows it failing on a broken input
