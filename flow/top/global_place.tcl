@@ -9,6 +9,7 @@ read_macro_libraries
 read_db $::env(HSC_IN)
 read_constraints
 set_design_rules $top_signal_layer
+set_top_layer_rc
 set block [ord::get_db_block]
 
 # Spread the spine's cells over the middle of tile column 2

@@ -11,6 +11,7 @@ read_libraries
 read_macro_libraries
 read_db $::env(HSC_IN)
 set_design_rules $top_signal_layer
+set_top_layer_rc
 set_wire_rc -clock -layer M5
 set block [ord::get_db_block]
 estimate_parasitics -placement
@@ -47,29 +48,17 @@ report_worst_slack -min -digits 1
 # margins for that, and the ECO stage takes what is left of setup. With
 # 20 ps of hold margin, repair met 2,330 endpoints and legalized after every
 # few dozen buffers, 4.5 minutes a round (run top-08), so hold keeps 15 ps.
-repair_design -slew_margin 20 -cap_margin 20 -max_wire_length $max_wire_length
+repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -setup_margin 40 -repair_tns 100
 
 # Repair the slew that setup repair left
 # Setup repair removed buffers from the residual broadcast, whose inverter
 # then drove all eight tiles, 88.5 fF with a slew of 1,356 ps (run top-11).
-repair_design -slew_margin 20 -cap_margin 20 -max_wire_length $max_wire_length
+repair_design -slew_margin 20 -cap_margin 20
 repair_timing -hold -hold_margin 15 -repair_tns 100
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file [file join $report_dir congestion_route_repair.rpt]
-check_placement -verbose
-estimate_parasitics -global_routing
-
-# Repair again on the rerouted nets
-# After one round 19 pins were over the slew limit, up to 441 ps, since
-# repair had seen the routes from before legalization (run top-20).
-repair_design -slew_margin 20 -cap_margin 20 -max_wire_length $max_wire_length
-repair_timing -setup -setup_margin 40 -repair_tns 100
-repair_timing -hold -hold_margin 15 -repair_tns 100
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -congestion_report_file [file join $report_dir congestion_route_repair2.rpt]
 check_placement -verbose
 estimate_parasitics -global_routing
 

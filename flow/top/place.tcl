@@ -9,6 +9,7 @@ read_macro_libraries
 read_db $::env(HSC_IN)
 read_constraints
 set_design_rules $top_signal_layer
+set_top_layer_rc
 set block [ord::get_db_block]
 estimate_parasitics -placement
 
@@ -59,14 +60,14 @@ if {[llength $reset_buffers]} {
   remove_buffers {*}$reset_buffers
 }
 
-# Repair slew, capacitance, fanout and long wires
-repair_design -max_wire_length $max_wire_length
+# Repair slew, capacitance and fanout
+repair_design
 
 # Repair setup at the slow corner, swapping to SLVT where that serves
 repair_timing -setup -repair_tns 100
 
 # Repair the slew that setup repair left on long wires
-repair_design -max_wire_length $max_wire_length
+repair_design
 
 # Legalize
 detailed_placement

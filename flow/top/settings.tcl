@@ -29,12 +29,17 @@ set pin_layers {M4 M6}
 # Placement
 set place_density 0.45
 
-# Repair
-# Nothing split long wires, so a BUFx12 drove 113 um of spine wire to a
-# tracker's loads at 364 ps of slew and a BUFx24 drove 267 um to scan_out[4]
-# (473 ps of wire delay) at global route (run top-20). About 100 um of M4 is
-# 19 fF and 2 kOhm, which a BUFx4 drives within the slew limit.
-set max_wire_length 100
+# Layer capacitance of the top's routes
+# Extracted, the routed top-20 carries 16% more capacitance per um on M4,
+# 33% more on M6 and 29% more on M7 than the platform's values, from the
+# coupling in the spine's dense buses, and its data paths read up to 143 ps
+# later than at global route. Every estimate before routing takes the
+# values fitted to that extraction.
+set top_flow_dir [file dirname [file normalize [info script]]]
+proc set_top_layer_rc {} {
+  global top_flow_dir
+  source [file join $top_flow_dir layer_rc.tcl]
+}
 
 # Read the macros' timing views at every flow corner
 # The SRAM views are typical-only, so each corner reads the same file. The

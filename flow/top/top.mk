@@ -35,7 +35,7 @@ TOP_SDC := constraints/hsc_top_func.sdc
 TOP_LOGS := $(TOP_DIR)/logs
 TOP_REPORTS := $(TOP_DIR)/reports
 TOP_STAMPS := $(TOP_DIR)/stamps
-TOP_TCL := flow/top/settings.tcl $(COMMON_TCL)
+TOP_TCL := flow/top/settings.tcl flow/top/layer_rc.tcl $(COMMON_TCL)
 TOP_ENV = THREADS=$(TOP_THREADS) HSC_TOP=$(TOP) HSC_REPORTS=$(TOP_REPORTS) HSC_SDC=$(TOP_SDC) \
   HSC_TILE_LEF=$(TILE_LEF) HSC_TILE_LIB_DIR=$(TILE_LIB_DIR) HSC_TILE_ODB=$(TILE_AREA_ODB)
 
