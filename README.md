@@ -24,8 +24,9 @@ endpoints), 12 slew pins, one output register's clock skew (47.2 ps against
 two changes after freeze with top-19's report as their reason (commits
 2b8875d and 93ea466), the power grid gives the spine's outer rails their
 via stacks (commit a7f2a5b), and run top-20 rebuilt the top to global route
-(-81.7 ps at SS on long unbuffered wires, which the flow now splits); it is
-not yet routed. The locked limits now also hold each level's outline: the
+(-81.7 ps at SS on long unbuffered wires) and through its main routing
+rounds, which measured the gap between global route and routed timing; its
+layer capacitance fit is now in the flow (commit 6c90b8a), not yet judged. The locked limits now also hold each level's outline: the
 tile meets its 7,913 um2, the top misses 84,800 um2 at 87,494 um2.
 
 ## Targets and measured results
@@ -86,14 +87,16 @@ Open, each listed in `signoff/pending`:
   (-116.1 ps, 103 endpoints), where global route read -4.8 ps on the same
   paths. Its two worst groups, the register bus's read data and the FFT
   butterfly behind the reset's buffer tree, are removed in the RTL since
-  (commits 2b8875d and 93ea466), but the rebuilt top-20 read -81.7 ps at
-  global route on long unbuffered wires (a 267 um wire to `scan_out[4]`, a
-  113 um tracker net), which the flow now bounds at 100 um; that change is
-  not yet judged at global route at the pinned thread count. The gap of up
-  to 160 ps between global route and routed timing is not explained yet: on
-  the tile the estimate is close (signal capacitance 0.98 of the
-  extraction) and pessimistic, so the cause lies in the spine's detours and
-  the clock's long branches, which top-20's routing is to measure.
+  (commits 2b8875d and 93ea466). The rebuilt top-20 read -81.7 ps at global
+  route on long unbuffered wires (267 um to `scan_out[4]`, 113 um in a
+  tracker); a 100 um wire bound filled the spine with repeaters and made
+  global route far worse (-1,117.6 ps before repair), so it was withdrawn.
+  Top-20's main routing rounds, extracted, read -138.6 ps: the data paths
+  that cross the spine are 50 to 143 ps slower than at global route,
+  because the spine's M4 and M6 buses carry 16% and 33% more capacitance
+  per um than the platform's values, as a fit to the extraction shows. The
+  top's stages now estimate with the fitted values (commit 6c90b8a), not
+  yet judged at global route.
   Threshold swaps on the routed database recover 52 ps, and `repair_timing`
   cannot run on a routed database in this OpenROAD build (RSZ-0074, or a
   crash with extracted parasitics), so an ECO that sizes and buffers by its
