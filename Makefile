@@ -210,7 +210,7 @@ $(TILE_DIR)/5_1_eco.odb: $(TILE_STAMPS)/eco
 # Final database, GDS, parasitics and sign-off timing, then the checks
 $(TILE_STAMPS)/final: FORCE $(TILE_DIR)/5_1_eco.odb
 	@$(STAMP) $@ $(TILE_DIR)/5_1_eco.odb flow/tile/finish.tcl $(COMMON_TCL) $(TILE_SDC) scripts/utilization.tcl \
-	  scripts/bitslice_check.tcl scripts/bitslice_place.tcl scripts/scan_check.tcl scripts/scan_util.tcl -- \
+	  scripts/bitslice_check.tcl scripts/bitslice_place.tcl scripts/scan_check.tcl scripts/scan_trace.tcl scripts/scan_util.tcl -- \
 	  "threads=$(TILE_THREADS)" "openroad=$(OPENROAD_VERSION)" "klayout=$(shell klayout -v)"
 
 $(TILE_DIR)/final.odb: $(TILE_STAMPS)/final

@@ -281,6 +281,14 @@ top-20, ``build/hsc_top/reports/scan_chains.txt`` at global placement).
 ``make scan-sim`` shifts a pattern through every chain of the routed block
 (run top-19).
 
+CI's floorplan check traces every chain of the placed top
+(``scripts/scan_check.tcl``) and holds the chain count, each flop on exactly
+one chain, the scan enables, the clock of each chain, the 10% balance of the
+``clk`` chains and the last flop of each chain, with every tile chain counted
+at its length in the tile's placed database. Shifting a pattern through the
+routed chains, with the inversion it picks up, is left to ``make scan-sim``,
+which CI does not run.
+
 Timing views
 ------------
 

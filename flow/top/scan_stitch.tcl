@@ -7,40 +7,13 @@
 # tiles. Chain 8 threads every hclk flop from scan_in[8] to scan_out[8].
 # Within a group the flops run in a serpentine over rows, from the tile edge
 # outward. No chain ends on a synchronizer's first stage.
-source [file normalize [file dirname [info script]]/../../scripts/scan_util.tcl]
+source [file normalize [file dirname [info script]]/../../scripts/scan_trace.tcl]
 
 set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
 set row [expr {round($row_height * $dbu)}]
-
-# Clock port behind a clock pin, through buffers, inverters and clock gates
-proc clock_root {iterm} {
-  set net [$iterm getNet]
-  for {set depth 0} {$depth < 32} {incr depth} {
-    if {$net eq "NULL"} {
-      return ""
-    }
-    foreach bterm [$net getBTerms] {
-      return [$bterm getName]
-    }
-    set driver [net_driver $net]
-    if {$driver eq "NULL"} {
-      return ""
-    }
-    set inst [$driver getInst]
-    set input [$inst findITerm CLK]
-    if {$input eq "NULL"} {
-      set input [$inst findITerm A]
-    }
-    if {$input eq "NULL"} {
-      return ""
-    }
-    set net [$input getNet]
-  }
-  return ""
-}
 
 # Order flops in a serpentine over rows, starting from the row nearest start_y
 proc serpentine {entries start_y} {

@@ -86,7 +86,7 @@ $(TOP_DIR)/2_pdn.odb: $(TOP_STAMPS)/pdn
 # Global placement
 $(TOP_STAMPS)/gpl: FORCE $(TOP_DIR)/2_pdn.odb
 	@$(STAMP) $@ $(TOP_DIR)/2_pdn.odb $(TILE_VIEWS) flow/top/global_place.tcl flow/top/scan_stitch.tcl \
-	  scripts/scan_util.tcl $(TOP_TCL) $(TOP_SDC) -- \
+	  scripts/scan_trace.tcl scripts/scan_util.tcl $(TOP_TCL) $(TOP_SDC) -- \
 	  "threads=$(TOP_THREADS)" "openroad=$(OPENROAD_VERSION)"
 
 $(TOP_DIR)/3_1_gpl.odb: $(TOP_STAMPS)/gpl
@@ -102,11 +102,18 @@ $(TOP_DIR)/3_place.odb: $(TOP_STAMPS)/place
 	@$(TOP_ENV) HSC_IN=$(TOP_DIR)/3_1_gpl.odb HSC_OUT=$@ \
 	  $(RUN_STAGE) place $(TOP_LOGS)/5_place.log $(OPENROAD) -no_init -exit flow/top/place.tcl
 
-# Hold both levels' placed databases to the floorplan targets
+# Hold both levels' placed databases to the floorplan targets, and the top's
+# scan chains to the scan rules
 floorplan-check: $(TILE_DIR)/3_1_gpl.odb $(TOP_DIR)/3_1_gpl.odb
 	@THREADS=$(THREADS) HSC_IN=$(TILE_DIR)/3_1_gpl.odb $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl
 	@THREADS=$(THREADS) HSC_IN=$(TOP_DIR)/3_1_gpl.odb HSC_TILE_ODB=$(TILE_AREA_ODB) \
 	  $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl
+	@HSC_IN=$(TOP_DIR)/3_1_gpl.odb HSC_TILE_ODB=$(TILE_AREA_ODB) $(OPENROAD) -no_init -exit scripts/scan_check.tcl
+
+# Show that the scan check rejects broken copies of the placed top
+.PHONY: top-scan-selftest
+top-scan-selftest: $(TILE_DIR)/3_1_gpl.odb $(TOP_DIR)/3_1_gpl.odb
+	@scripts/scan_check_selftest.sh $(TOP_DIR)/3_1_gpl.odb $(TILE_AREA_ODB)
 
 # Via stacks on every supply rail of the spine and beside the SRAMs
 .PHONY: rail-stacks

@@ -170,7 +170,7 @@ It takes about 20 minutes on 15 cores. Other targets:
 | `make signoff` | both levels to GDS and views, then `signoff run` of each level and every own check below (several hours) |
 | `make tile tile-cts tile-route tile-final tile-views` | tile from RTL to GDS, LEF and Liberty at SS and FF in `build/hsc_tile/` |
 | `make top top-cts top-grt top-route top-final top-views` | top from RTL to GDS, netlist, SPEF, LEF and Liberty in `build/hsc_top/` (needs the tile's views), global routing saved apart from detailed routing |
-| `make floorplan-check` | utilization, pin sides, orientation, channels, keep-outs and layers of both levels |
+| `make floorplan-check` | utilization, pin sides, orientation, channels, keep-outs and layers of both levels, and the top's scan chains |
 | `make tile-bitslice-final` | bit-slice rule on the routed tile |
 | `make scan-sim` | scan shift through every chain of the routed tile and top |
 | `make reset-x`, `make reset-x-netlist`, `make reset-x-final` | four-state reset simulation in Icarus: RTL, synthesized and routed netlists |
@@ -181,8 +181,8 @@ It takes about 20 minutes on 15 cores. Other targets:
 | `tests/model/run.sh` | the model's self-test |
 
 Each own check has a self-test that shows it failing on a broken input
-(`make scan-sim-selftest`, `make reset-x-selftest`, `make flat-selftest`,
-`make tile-bitslice-selftest`, `make views-check-selftest`, and
+(`make scan-sim-selftest`, `make top-scan-selftest`, `make reset-x-selftest`,
+`make flat-selftest`, `make tile-bitslice-selftest`, `make views-check-selftest`, and
 `HSC_SLVT_LIMIT=1` for the SLVT share).
 
 `build/` is where every result goes. Point it at a cache folder by hand if you
