@@ -174,16 +174,44 @@ $(TOP_DIR)/5_route.odb: $(TOP_STAMPS)/route_repair
 	  $(RUN_STAGE) route_repair $(TOP_LOGS)/7_route_repair.log $(OPENROAD) -no_init -exit flow/top/route_repair.tcl
 	@grep -E "DRT-0199|router_violations" $(TOP_LOGS)/7_route_repair.log | tail -n 4
 
-# Timing ECO on the routed database, threshold swaps only
+# Resizing ECO on the routed database, when TOP_RESIZE_ECO is 1
+# It sizes and buffers with the routed top's own extraction and routes every
+# signal wire again along the guides (run tile-07), so it costs a detailed
+# route of the top and has not yet run there.
+TOP_RESIZE_ECO ?= 0
+TOP_ECO_MARGIN ?= 10
+ifeq ($(TOP_RESIZE_ECO),1)
+TOP_ECO_IN := $(TOP_DIR)/5_0_resize.odb
+else
+TOP_ECO_IN := $(TOP_DIR)/5_route.odb
+endif
+
+.PHONY: top-resize
+top-resize: $(TOP_DIR)/5_0_resize.odb
+
+$(TOP_STAMPS)/resize: FORCE $(TOP_DIR)/5_route.odb
+	@$(STAMP) $@ $(TOP_DIR)/5_route.odb $(TILE_VIEWS) flow/top/extract.tcl flow/top/eco_resize.tcl \
+	  scripts/routed_eco.tcl $(TOP_TCL) $(TOP_SDC) -- \
+	  "threads=$(TOP_THREADS)" "openroad=$(OPENROAD_VERSION)" "margin=$(TOP_ECO_MARGIN)"
+
+$(TOP_DIR)/5_0_resize.odb: $(TOP_STAMPS)/resize
+	@$(TOP_ENV) HSC_IN=$(TOP_DIR)/5_route.odb HSC_SPEF=$(TOP_DIR)/5_route.spef \
+	  $(RUN_STAGE) extract $(TOP_LOGS)/7_extract.log $(OPENROAD) -no_init -exit flow/top/extract.tcl
+	@$(TOP_ENV) HSC_IN=$(TOP_DIR)/5_route.odb HSC_SPEF=$(TOP_DIR)/5_route.spef HSC_OUT=$@ \
+	  HSC_ECO_MARGIN=$(TOP_ECO_MARGIN) \
+	  $(RUN_STAGE) resize $(TOP_LOGS)/7_resize.log $(OPENROAD) -no_init -exit flow/top/eco_resize.tcl
+	@grep -E "^ECO|worst slack" $(TOP_LOGS)/7_resize.log | tail -n 8
+
+# Timing ECO on the routed database, threshold swaps
 .PHONY: top-eco
 top-eco: $(TOP_DIR)/5_1_eco.odb
 
-$(TOP_STAMPS)/eco: FORCE $(TOP_DIR)/5_route.odb
-	@$(STAMP) $@ $(TOP_DIR)/5_route.odb $(TILE_VIEWS) flow/top/eco.tcl scripts/vt_swap.tcl $(TOP_TCL) $(TOP_SDC) -- \
+$(TOP_STAMPS)/eco: FORCE $(TOP_ECO_IN)
+	@$(STAMP) $@ $(TOP_ECO_IN) $(TILE_VIEWS) flow/top/eco.tcl scripts/vt_swap.tcl $(TOP_TCL) $(TOP_SDC) -- \
 	  "threads=$(TOP_THREADS)" "openroad=$(OPENROAD_VERSION)"
 
 $(TOP_DIR)/5_1_eco.odb: $(TOP_STAMPS)/eco
-	@$(TOP_ENV) HSC_IN=$(TOP_DIR)/5_route.odb HSC_OUT=$@ \
+	@$(TOP_ENV) HSC_IN=$(TOP_ECO_IN) HSC_OUT=$@ \
 	  $(RUN_STAGE) eco $(TOP_LOGS)/7a_eco.log $(OPENROAD) -no_init -exit flow/top/eco.tcl
 	@grep -E "^ECO: round|ECO: .* cells" $(TOP_LOGS)/7a_eco.log
 

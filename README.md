@@ -170,6 +170,7 @@ It takes about 20 minutes on 15 cores. Other targets:
 | `make signoff` | both levels to GDS and views, then `signoff run` of each level and every own check below (several hours) |
 | `make tile tile-cts tile-route tile-final tile-views` | tile from RTL to GDS, LEF and Liberty at SS and FF in `build/hsc_tile/` |
 | `make top top-cts top-grt top-route top-final top-views` | top from RTL to GDS, netlist, SPEF, LEF and Liberty in `build/hsc_top/` (needs the tile's views), global routing saved apart from detailed routing |
+| `make top-resize` | resizing and buffering ECO on the routed top from its own extraction, every signal wire routed again; the threshold-swap stage takes its result with `TOP_RESIZE_ECO=1` |
 | `make floorplan-check` | utilization, pin sides, orientation, channels, keep-outs and layers of both levels, and the top's scan chains |
 | `make tile-bitslice-final` | bit-slice rule on the routed tile |
 | `make scan-sim` | scan shift through every chain of the routed tile and top |
@@ -179,6 +180,7 @@ It takes about 20 minutes on 15 cores. Other targets:
 | `make views-check` | each level's Liberty views against its layout at the ports, at every corner |
 | `tests/bench/run.sh` | the fifteen testbench runs (sign-off runs the first twelve) |
 | `tests/model/run.sh` | the model's self-test |
+| `tests/routed_eco/run.sh` | the resizing ECO on the routed tile, measured by a fresh extraction before and after (`selftest` cuts a wire and expects the check to fail) |
 
 Each own check has a self-test that shows it failing on a broken input
 (`make scan-sim-selftest`, `make top-scan-selftest`, `make reset-x-selftest`,
