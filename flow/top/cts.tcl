@@ -12,7 +12,6 @@ read_macro_libraries
 read_db $::env(HSC_IN)
 read_constraints
 set_design_rules $top_signal_layer
-set_top_layer_rc
 set block [ord::get_db_block]
 
 # Estimate the clock on M6

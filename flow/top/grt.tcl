@@ -14,9 +14,33 @@ set_design_rules $top_signal_layer
 set_top_layer_rc
 set_wire_rc -clock -layer M5
 set block [ord::get_db_block]
-estimate_parasitics -placement
 set ::clock_tree_built 1
 read_constraints
+
+# Legalize what a repair could not place
+# A repair legalizes within 27 um of each new buffer, and fails (DPL-0036)
+# where global routes run through full rows or beside a macro. The
+# legalizer then runs again with a reach of 100 um.
+proc repair_placed {command} {
+  if {![catch {uplevel 1 $command} message]} {
+    return
+  }
+  if {![string match *DPL-0036* $message]} {
+    error $message
+  }
+  puts "Repair: legalization failed ($message), legalizing again within 100 um"
+  detailed_placement -max_displacement {100 100}
+}
+
+# Repair slew and capacitance on the placement estimate first
+# With the fitted capacitance, repair after global route buffered the long
+# spine nets one by one, each buffer rerouting its nets in the crowded
+# spine, and failed to place a buffer after 40 minutes (run top-22). Here the estimate
+# takes M4, the spine's main layer, at its fitted capacitance.
+set_wire_rc -signal -layer M4
+estimate_parasitics -placement
+repair_placed {repair_design -slew_margin 20 -cap_margin 20}
+report_worst_slack -max -digits 1
 
 # Route globally on M2 to M7, clocks from M4
 # With clocks held to M6 and M7, top-13's tree database read -649.0 ps
@@ -35,7 +59,46 @@ read_constraints
 # 12% (10 rounds, -142.1 ps on top-16's tree database).
 set_global_routing_layer_adjustment M2-$top_signal_layer 0.05
 set_global_routing_layer_adjustment M2-M3 0.12
-global_route -congestion_iterations 50 -verbose \
+
+# Close the die margins beyond the tile rows
+# The outer gcell rows straddle the tiles' far edges and the 1.08 um margin
+# to the die edge, so they keep a few tracks that lead nowhere but around a
+# tile. With the spine crowded, global route sent 81 spine nets through
+# them, among them the phase broadcast of the east half at 400 um for a
+# 250 um span, and repair then put wire buffers in the margin, where no row
+# lies (DPL-0036 on top-21's tree database). Each strip spans one tile and
+# reaches 2.5 um into it, where the tile blocks M2 to M6 already, since an
+# adjustment skips gcells that a region only partly covers. The channels
+# between the tiles stay open for the cells placed in them.
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set die [$block getDieArea]
+set inward [expr {round(2.5 * $dbu)}]
+set closed 0
+foreach tile [macros_of $block $tile_master] {
+  set box [$tile getBBox]
+  set strips {}
+  if {[$box yMin] <= [$core yMin]} {
+    lappend strips [list [$box xMin] [$die yMin] [$box xMax] [expr {[$box yMin] + $inward}]]
+  }
+  if {[$box yMax] >= [$core yMax]} {
+    lappend strips [list [$box xMin] [expr {[$box yMax] - $inward}] [$box xMax] [$die yMax]]
+  }
+  foreach strip $strips {
+    set region [lmap value $strip {expr {double($value) / $dbu}}]
+    foreach layer {M2 M3 M4 M5 M6 M7} {
+      set_global_routing_region_adjustment $region -layer $layer -adjustment 1.0
+    }
+    incr closed
+  }
+}
+puts "Die margins closed to global route beyond $closed tiles"
+# Finish the first route with its overflow, if any
+# With the placement repair's 384 buffers, 50 rounds left 265 overflows in
+# 71 gcells, all on four nets into the ring SRAM's address pins beside the
+# north-east tile's corner (run top-23). Repair reroutes those nets again
+# and the last incremental route reports what remains.
+global_route -congestion_iterations 50 -verbose -allow_congestion \
   -congestion_report_file [file join $report_dir congestion_route.rpt]
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 1
@@ -48,16 +111,16 @@ report_worst_slack -min -digits 1
 # margins for that, and the ECO stage takes what is left of setup. With
 # 20 ps of hold margin, repair met 2,330 endpoints and legalized after every
 # few dozen buffers, 4.5 minutes a round (run top-08), so hold keeps 15 ps.
-repair_design -slew_margin 20 -cap_margin 20
-repair_timing -setup -setup_margin 40 -repair_tns 100
+repair_placed {repair_design -slew_margin 20 -cap_margin 20}
+repair_placed {repair_timing -setup -setup_margin 40 -repair_tns 100}
 
 # Repair the slew that setup repair left
 # Setup repair removed buffers from the residual broadcast, whose inverter
 # then drove all eight tiles, 88.5 fF with a slew of 1,356 ps (run top-11).
-repair_design -slew_margin 20 -cap_margin 20
-repair_timing -hold -hold_margin 15 -repair_tns 100
+repair_placed {repair_design -slew_margin 20 -cap_margin 20}
+repair_placed {repair_timing -hold -hold_margin 15 -repair_tns 100}
 global_route -start_incremental
-detailed_placement
+repair_placed {detailed_placement}
 global_route -end_incremental -congestion_report_file [file join $report_dir congestion_route_repair.rpt]
 check_placement -verbose
 estimate_parasitics -global_routing

@@ -25,8 +25,11 @@ two changes after freeze with top-19's report as their reason (commits
 2b8875d and 93ea466), the power grid gives the spine's outer rails their
 via stacks (commit a7f2a5b), and run top-20 rebuilt the top to global route
 (-81.7 ps at SS on long unbuffered wires) and through its main routing
-rounds, which measured the gap between global route and routed timing; its
-layer capacitance fit is now in the flow (commit 6c90b8a), not yet judged. The locked limits now also hold each level's outline: the
+rounds, which measured the gap between global route and routed timing. With
+the layer capacitance fitted to that extraction and the die margins closed
+to global route (runs top-21 to top-24), repair at global route leaves
+about -100 ps at SS, near the routed figure, so the remaining miss is the
+top's own timing across the spine rather than the estimate. The locked limits now also hold each level's outline: the
 tile meets its 7,913 um2, the top misses 84,800 um2 at 87,494 um2.
 
 ## Targets and measured results
@@ -95,12 +98,18 @@ Open, each listed in `signoff/pending`:
   that cross the spine are 50 to 143 ps slower than at global route,
   because the spine's M4 and M6 buses carry 16% and 33% more capacitance
   per um than the platform's values, as a fit to the extraction shows. The
-  top's stages now estimate with the fitted values (commit 6c90b8a), not
-  yet judged at global route.
-  Threshold swaps on the routed database recover 52 ps, and `repair_timing`
-  cannot run on a routed database in this OpenROAD build (RSZ-0074, or a
-  crash with extracted parasitics), so an ECO that sizes and buffers by its
-  own moves is being built. Twelve pins at SS and one at TT were over the
+  top's stages estimate with the fitted values (commit 6c90b8a). With
+  them and the die margins closed to global route (the outer gcells had
+  sent 44 spine nets around the tiles), repair at global route reaches
+  -101.2 ps (run top-24, worst in the spur adder tree's half sums and the
+  trackers' loop arithmetic), and the stage does not yet end cleanly:
+  repair in the crowded spine is slow and leaves a few wire buffers that
+  the legalizer cannot place (DPL-0036). Threshold swaps on the routed
+  database recovered 52 ps (top-19), and a resizing ECO on the routed
+  database now works on the tile (run tile-07, +7.4 to +16.7 ps, no
+  marker); it is an optional top stage (`make top-resize`), not yet run
+  on the top.
+  Twelve pins at SS and one at TT were over the
   320 ps slew limit (worst 408 ps), and the `dout_valid` register's clock
   arrived 47.2 ps after the port registers' mean at SS, against 44.4 ps; the
   tree stage now moves such registers onto a neighbour's leaf. Flat timing
