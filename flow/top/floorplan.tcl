@@ -367,6 +367,32 @@ foreach inst [$block getInsts] {
 anchor_registers $block u_input_stage.* 0 [expr {round($margin_x * $dbu) + 4 * $site_dbu}] $site_dbu
 anchor_registers $block u_output_stage.dout* 1 [expr {round($core_x1 * $dbu) - 4 * $site_dbu}] -$site_dbu
 
+# Place registers in the spine's middle rows around one x
+proc anchor_in_spine {block entries x label} {
+  global band_y0 band_y1 dbu site_dbu
+  set spine_rows {}
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMin] >= round($band_y0 * $dbu) && [$box yMax] <= round($band_y1 * $dbu)
+        && [$box xMin] < $x && [$box xMax] > $x} {
+      lappend spine_rows [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+  }
+  set spine_rows [lsort -integer -unique $spine_rows]
+  set middle [expr {[llength $spine_rows] / 2}]
+  set anchored 0
+  set index 0
+  foreach entry [lsort -dictionary -index 0 $entries] {
+    set offset [expr {($index / 2) % 24}]
+    set row [lindex $spine_rows [expr {$middle - 12 + $offset}]]
+    set step [expr {$index % 2 ? -$site_dbu : $site_dbu}]
+    if {[place_in_row $block [lindex $entry 1] $row $x $step]} {
+      incr anchored
+    }
+    incr index
+  }
+  puts "Anchored $anchored registers $label"
+}
 # Hold the subtract and reset registers at the spine centre
 # The subtractor takes the spur total at the centre and the sample from the
 # west edge. Left free, its registers drifted east toward the transport
@@ -378,16 +404,6 @@ anchor_registers $block u_output_stage.dout* 1 [expr {round($core_x1 * $dbu) - 4
 # free, they sat 348 um from the west edge and the reset reached the input
 # registers 40 ps late (run top-10).
 set centre_x [expr {round(($tile_x0 + 2 * $tile_width + 1.5 * $tile_channel) * $dbu)}]
-set spine_rows {}
-foreach row [$block getRows] {
-  set box [$row getBBox]
-  if {[$box yMin] >= round($band_y0 * $dbu) && [$box yMax] <= round($band_y1 * $dbu)
-      && [$box xMin] < $centre_x && [$box xMax] > $centre_x} {
-    lappend spine_rows [expr {([$box yMin] + [$box yMax]) / 2}]
-  }
-}
-set spine_rows [lsort -integer -unique $spine_rows]
-set middle [expr {[llength $spine_rows] / 2}]
 set centre_registers {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -398,18 +414,30 @@ foreach inst [$block getInsts] {
     lappend centre_registers [list "1 $name" $inst]
   }
 }
-set anchored 0
-set index 0
-foreach entry [lsort -dictionary -index 0 $centre_registers] {
-  set offset [expr {($index / 2) % 24}]
-  set row [lindex $spine_rows [expr {$middle - 12 + $offset}]]
-  set step [expr {$index % 2 ? -$site_dbu : $site_dbu}]
-  if {[place_in_row $block [lindex $entry 1] $row $centre_x $step]} {
-    incr anchored
+anchor_in_spine $block $centre_registers $centre_x "at the spine centre"
+
+# Hold the spur adder tree along the spine
+# Each column sum sits at its tile column, each half sum in the channel
+# between its two columns and the total at the centre beside the subtract
+# registers. Left free, the tree drifted west of the spreading over tile
+# column 2, and the east half sum stood 200 um from its columns, the worst
+# path at global route once the spine's coupling was estimated (run top-24).
+set spur_groups [dict create]
+foreach inst [$block getInsts] {
+  set plain [string map {\\ ""} [$inst getName]]
+  if {[regexp {^u_spur_sum\.(column|half|sum)\[(\d+)\]} $plain -> level index]} {
+    dict lappend spur_groups "$level $index" [list $plain $inst]
   }
-  incr index
 }
-puts "Anchored $anchored registers at the spine centre"
+dict for {group entries} $spur_groups {
+  lassign $group level index
+  switch -- $level {
+    column {set x [expr {$tile_x0 + $index * ($tile_width + $tile_channel) + 0.5 * $tile_width}]}
+    half {set x [expr {$tile_x0 + (2 * $index + 1) * $tile_width + (2 * $index + 0.5) * $tile_channel}]}
+    sum {set x [expr {$tile_x0 + 2 * $tile_width + 1.5 * $tile_channel}]}
+  }
+  anchor_in_spine $block $entries [expr {round($x * $dbu)}] "of u_spur_sum $level $index"
+}
 
 # Give every constant load its own tie cell
 # A tie that drives a tile pin lands on the tile, so it is left unplaced for
