@@ -20,8 +20,11 @@ read_constraints
 # Legalize what a repair could not place
 # A repair legalizes within 27 um of each new buffer, and fails (DPL-0036)
 # where global routes run through full rows or beside a macro. The
-# legalizer then runs again with a reach of 100 um.
-proc repair_placed {command} {
+# legalizer then runs again with a reach of 100 um, and the design is routed
+# again, since the resizer's own routes stop in an inconsistent state there
+# (EST-0104 in the next repair). Inside an incremental route the legalizer
+# alone runs, and the incremental route that follows takes the moves.
+proc repair_placed {command {reroute 1}} {
   if {![catch {uplevel 1 $command} message]} {
     return
   }
@@ -30,6 +33,10 @@ proc repair_placed {command} {
   }
   puts "Repair: legalization failed ($message), legalizing again within 100 um"
   detailed_placement -max_displacement {100 100}
+  if {$reroute && [grt::have_routes]} {
+    global_route -allow_congestion
+    estimate_parasitics -global_routing
+  }
 }
 
 # Repair slew and capacitance on the placement estimate first
@@ -119,9 +126,22 @@ repair_placed {repair_timing -setup -setup_margin 40 -repair_tns 100}
 # then drove all eight tiles, 88.5 fF with a slew of 1,356 ps (run top-11).
 repair_placed {repair_design -slew_margin 20 -cap_margin 20}
 repair_placed {repair_timing -hold -hold_margin 15 -repair_tns 100}
-global_route -start_incremental
-repair_placed {detailed_placement}
-global_route -end_incremental -congestion_report_file [file join $report_dir congestion_route_repair.rpt]
+
+# Route the repairs, still allowing congestion
+# Each global_route call sets the congestion rule afresh, and without the
+# flag the last incremental route stopped on the first route's overflow
+# (GRT-0116, run top-25). What remains is counted below, and detailed
+# routing starts only from a route without overflow.
+global_route -start_incremental -allow_congestion
+repair_placed {detailed_placement} 0
+set congestion_report [file join $report_dir congestion_route_repair.rpt]
+file delete -force $congestion_report
+global_route -end_incremental -allow_congestion -congestion_report_file $congestion_report
+set overflow_gcells 0
+if {[file exists $congestion_report]} {
+  set overflow_gcells [regexp -all -line {^violation type:} [exec cat $congestion_report]]
+}
+puts "Global route: $overflow_gcells overflowing gcells after repair"
 check_placement -verbose
 estimate_parasitics -global_routing
 
@@ -132,6 +152,7 @@ foreach corner $flow_corners {
   puts $handle [format "%-6s setup_wns %.1f  setup_tns %.1f  hold_wns %.1f" $corner \
     [worst_slack -max -scene $corner] [total_negative_slack -max -scene $corner] [worst_slack -min -scene $corner]]
 }
+puts $handle "overflowing_gcells $overflow_gcells"
 close $handle
 report_checks -path_delay max -scenes slow -group_path_count 10 -format end -digits 1 >> $timing
 report_checks -path_delay max -scenes slow -fields {fanout capacitance slew} -digits 1 >> $timing
