@@ -29,7 +29,10 @@ rounds, which measured the gap between global route and routed timing. With
 the layer capacitance fitted to that extraction and the die margins closed
 to global route (runs top-21 to top-24), repair at global route leaves
 about -100 ps at SS, near the routed figure, so the remaining miss is the
-top's own timing across the spine rather than the estimate. The locked limits now also hold each level's outline: the
+top's own timing across the spine rather than the estimate. Its worst paths were
+placement: the spur adder tree had drifted 200 um west of its columns, and it
+is now held along the spine as the architecture plans (run top-26, tree
+-2.3 ps at SS, global route pending). The locked limits now also hold each level's outline: the
 tile meets its 7,913 um2, the top misses 84,800 um2 at 87,494 um2.
 
 ## Targets and measured results
