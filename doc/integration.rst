@@ -144,9 +144,12 @@ reset         domain    effect when asserted alone
                         domain returns to its reset value: tiles disabled with zero
                         coefficients, trackers disabled with ``P`` and ``F`` zero,
                         the FFT idle, the ring pointer and ``COUNT`` at zero. The
-                        SRAM contents are kept. ``dout_*`` read zero and input
-                        samples are dropped until ``COUNT`` reaches 4. AHB-Lite
-                        accesses to ``clk``-domain addresses answer ERROR.
+                        SRAM contents are kept. Input samples are dropped while
+                        the domain is in reset. ``dout_valid`` and ``dout_data``
+                        are zero in reset and in ``COUNT`` 0 to 3 while the
+                        pipeline fills, so that group 0 leaves in ``COUNT`` 4.
+                        AHB-Lite accesses to ``clk``-domain addresses answer
+                        ERROR.
 ``hresetn``   ``hclk``  The data path runs on unchanged. The interrupt status and
                         enable are cleared and ``irq`` is low. A request already
                         in the crossing completes with the values it was raised
@@ -155,8 +158,9 @@ reset         domain    effect when asserted alone
 
 After ``rst_n`` rises at edge ``j``, edge ``j + 3`` is the last reset edge and
 group 0 is captured at edge ``j + 4``. ``hresetn`` ends its reset at edge
-``j + 1`` of ``hclk``. An ``FFT_DONE`` or ``SNAP_WRAP`` event within about two
-``hclk`` cycles of the start of a ``clk`` reset can be lost.
+``j + 1`` of ``hclk``. An ``FFT_DONE`` or ``SNAP_WRAP`` event raised less than
+three ``hclk`` cycles before the first reset edge (``k + 2``) of a ``clk``
+reset can be lost.
 
 I/O budgets
 -----------

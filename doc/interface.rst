@@ -84,7 +84,8 @@ IDLE or BUSY, or ``ahb_hsel`` low            OKAY, no wait state
 size other than word, or address not         ERROR
 word-aligned
 ``hclk`` register (0x000 to 0x00C)           OKAY, no wait state
-``clk``-domain address while the ``clk``     ERROR
+``clk``-domain address (0x010 and above,     ERROR
+unmapped words included) while the ``clk``
 domain is in reset (as seen by the slave)
 twiddle window while the FFT is busy         ERROR, nothing written
 other ``clk``-domain address                 OKAY after wait states for the crossing
@@ -107,7 +108,8 @@ Register map
 
 Reserved bits read as zero and ignore writes. Unmapped addresses below 0x400
 read as zero and ignore writes. Staged fields are read back as staged, not as
-active.
+active. Every field, staged or active, ``APPLY_AT`` and the ``RING_LO`` buffer
+reset to zero.
 
 hclk domain
 ~~~~~~~~~~~
@@ -125,7 +127,9 @@ offset   name            type  fields
 by an event from the ``clk`` domain, which crosses as a toggle through a
 two-stage synchronizer, so ``irq`` rises four to six ``hclk`` cycles after the
 ``clk`` side raises the event. A W1C write in the same cycle as a new event
-leaves the bit set.
+leaves the bit set. A read of an ``hclk`` register returns it as it stands
+after the edge that ends the read's address phase, so a write by the transfer
+before it, and an event set on that edge, are included.
 
 clk domain
 ~~~~~~~~~~
@@ -150,8 +154,10 @@ offset         name              type    fields
 0x058          ``FFT_PEAK``      RO      ``|X|^2`` of the peak bin
 0x060          ``SNAP_CTRL``     staged  [0] ``TIMER_EN``, [1] ``REQUEST``, [11:8] ``PERIOD``
 0x064          ``SNAP_PTR``      RO      [7:0] next entry
-0x080 + 8t     ``COEF_RE[t]``    RO      live ``c_re`` of tile ``t``, sign-extended
-0x084 + 8t     ``COEF_IM[t]``    RO      live ``c_im`` of tile ``t``, sign-extended
+0x080 + 8t     ``COEF_RE[t]``    RO      ``c_re`` of tile ``t``'s coefficient register in the
+                                         cycle before the access is performed, sign-extended
+0x084 + 8t     ``COEF_IM[t]``    RO      ``c_im`` of tile ``t``'s coefficient register in the
+                                         cycle before the access is performed, sign-extended
 0x400 + 4e     ``TWIDDLE[e]``    RW      [15:0] ``COS[e]``, [31:16] ``SIN[e]``, e = 0..255
 0x800 + 8e     ``RING_LO[e]``    RW      bits 31:0 of ring entry ``e``
 0x804 + 8e     ``RING_HI[e]``    RW      bits 63:32 of ring entry ``e``
@@ -185,12 +191,19 @@ case                                         outcome
 ``ARM`` while armed                          re-arms with the present ``APPLY_AT``
 staged write while armed                     the value present at ``T`` is applied, so a write
                                              performed in cycle ``T - 1`` is included
+staged write performed in the apply cycle    applied at the next apply, with its ``CLEAR``,
+``T``                                        ``START``, ``REQUEST`` or frequency load
 ``APPLY_AT`` already passed when armed       applies when ``COUNT`` next equals it (after a wrap)
 ``START`` applied while the FFT is busy      ignored, sets ``FFT_OVERRUN``
-FFT seed and ``TRK_FREQ`` apply in one       the seed wins
-cycle, same tracker
-FFT seed or frequency load and a loop        the load wins, the update is dropped
-filter update in one cycle
+W1C of ``FFT_OVERRUN`` and an ignored        a ``START`` ignored at ``T'`` sets the bit on the
+``START``                                    edge that ends ``T' + 1``, and a W1C performed in
+                                             that cycle leaves it set
+FFT seed and a frequency load on one edge    the seed wins
+(load applied at ``T + 5823``), same
+tracker
+FFT seed or frequency load on the edge of a  the load wins, the update is dropped
+loop-filter update (the edge that ends
+``u + 4``)
 AHB access to the twiddle window while the   ERROR, nothing written, FFT unaffected
 FFT is busy
 AHB access to the ring while the snapshot    waits until the snapshot's eight writes end, then

@@ -132,8 +132,8 @@ The tone and order used for group ``n`` are those active at ``COUNT`` =
 Sine and cosine table
 ~~~~~~~~~~~~~~~~~~~~~
 
-The table holds a quarter wave of ``D`` = ``QW_DEPTH`` entries (planned 256,
-128 to 512 accepted). With ``A = log2(4 D)`` address bits::
+The table holds a quarter wave of ``D`` = ``QW_DEPTH`` entries (128 in the
+delivered block, 128 to 512 accepted). With ``A = log2(4 D)`` address bits::
 
    Q[i] = round(8191 * sin(pi * (2 i + 1) / (4 D)))        i = 0..D-1
 
@@ -423,7 +423,8 @@ domain is reset at edges ``k + 2`` and later. If ``rst_n`` is first high at
 edge ``j``, edge ``j + 3`` is the last reset edge, ``COUNT`` is 0 in the cycle
 after it, and group 0 is captured at edge ``j + 4``. ``hresetn`` behaves in the
 same way in ``hclk`` cycles, without the two extra edges, so its last reset
-edge is ``j + 1``.
+edge is ``j + 1``. The ``clk`` domain runs, and leaves reset, with ``hclk``
+stopped.
 
 The tiles get a registered copy of the ``clk`` domain's reset and register it
 again, so they enter and leave reset two cycles later than the top. The two
@@ -435,17 +436,20 @@ the later end of the tiles' reset has no visible effect.
 A reset of one domain alone
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-While the ``clk`` domain is in reset, and in ``COUNT`` 0 to 3 after it, while
-the pipeline fills from reset, ``dout_valid`` and ``dout_data`` are zero,
-input samples are dropped, and an AHB-Lite access to a ``clk``-domain address
-gets an ERROR response. The contents of the SRAMs are kept, and every register
-of the domain returns to its reset value: tiles disabled, coefficients zero,
-trackers disabled with ``P`` and ``F`` zero, the FFT idle, the ring pointer at
-zero and ``COUNT`` at zero.
+While the ``clk`` domain is in reset, ``dout_valid`` and ``dout_data`` are
+zero, input samples are dropped, and an AHB-Lite access to a ``clk``-domain
+address gets an ERROR response. After the reset, ``dout_valid`` and
+``dout_data`` stay zero in ``COUNT`` 0 to 3 while the pipeline fills, so that
+group 0 leaves in ``COUNT`` 4. The contents of the SRAMs are kept. An SRAM
+write in the cycle that ends on the first reset edge still takes place. Every
+register of the domain returns to its reset value: tiles disabled,
+coefficients zero, trackers disabled with ``P`` and ``F`` zero, the FFT idle,
+the ring pointer at zero and ``COUNT`` at zero.
 
 While the ``hclk`` domain is in reset, the data path runs on with its
 registers unchanged. The interrupt status and enable are cleared and ``irq`` is
-low.
+low. An event is lost when the ``hclk`` edge that would set its bit, three to
+five ``hclk`` cycles after the event, is a reset edge of the ``hclk`` domain.
 
 The crossing is a four-phase request and acknowledge. Its address, data and
 direction registers have no reset and load only while both request and
@@ -465,12 +469,13 @@ reset alone:
   Access to ``clk``-domain addresses is accepted again at most three ``hclk``
   cycles after that. After a reset of 16 ``clk`` cycles or more, which outlasts
   the round trip of the status, that is at most three ``hclk`` cycles plus two
-  ``clk`` cycles after the domain leaves reset. A shorter reset adds up to one
-  round trip (about four ``hclk`` cycles). The first access accepted completes
-  normally.
-* An ``FFT_DONE`` or ``SNAP_WRAP`` event within about two ``hclk`` cycles of the
-  start of a ``clk`` reset can be lost, because the event crossing is masked
-  from then on so that the reset itself raises no event.
+  ``clk`` cycles after the last reset edge (``j + 3``). A shorter reset adds at
+  most four ``hclk`` cycles and two ``clk`` cycles. The first access accepted
+  completes normally.
+* An ``FFT_DONE`` or ``SNAP_WRAP`` event raised less than three ``hclk`` cycles
+  before the first reset edge (``k + 2``) of a ``clk`` reset can be lost,
+  because the event crossing is masked from then on so that the reset itself
+  raises no event.
 
 Clock trees
 ~~~~~~~~~~~
@@ -570,9 +575,10 @@ RTL freeze
 ----------
 
 The RTL is frozen from commit 1e0902b. From there on, an RTL change needs a
-reason from a report, a review or a failing test, given in its commit. The die
-areas at the freeze are goals of sign-off: 87,494 um2 for the top
-(430.92 x 203.04 um) and 7,913 um2 for the tile (91.584 x 86.4 um).
+reason from a report, a review or a failing test, given in its commit. The
+outlines are goals of sign-off: 84,800 um2 for the top, the outline at 52%
+starting utilization of the content at the freeze, and 7,913 um2 for the tile
+(91.584 x 86.4 um), its die at the freeze.
 
 Floorplan
 ---------
