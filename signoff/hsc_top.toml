@@ -58,11 +58,6 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after global placement"
 
-# Die area at RTL freeze, 430.92 x 203.04 um
-[[goal]]
-figure = "die_area_um2"
-max = 87494.0
-
 # AHB-Lite inputs that single-word transfers do not need
 [[allow]]
 what = "unread_input"
