@@ -3,6 +3,7 @@
 # rule and exits with status 1 if any rule fails. The top's utilization needs
 # the tile's placed database in HSC_TILE_ODB.
 source [file dirname [file normalize [info script]]]/../flow/top/settings.tcl
+source [file dirname [file normalize [info script]]]/port_registers.tcl
 
 read_db $::env(HSC_IN)
 set block [ord::get_db_block]
@@ -241,6 +242,25 @@ if {$level eq $tile_master} {
     }
   }
   verdict [expr {[llength $misplaced] == 0}] pin_sides "[llength $misplaced] pins misplaced [lrange $misplaced 0 4]"
+
+  # Port registers in the row of their pin, at the die edge
+  set count 0
+  set far {}
+  foreach {pattern forward} {adc_* 0 dout_* 1} {
+    foreach entry [registers_at_ports $block $pattern $forward] {
+      lassign $entry inst bterm
+      incr count
+      set pin [[lindex [$bterm getBPins] 0] getBBox]
+      set box [$inst getBBox]
+      set gap [um [expr {max(0, [$box xMin] - [$pin xMax], [$pin xMin] - [$box xMax])}]]
+      set rise [um [expr {abs(([$box yMin] + [$box yMax]) - ([$pin yMin] + [$pin yMax])) / 2}]]
+      if {$gap > $port_register_reach || $rise > $row_height} {
+        lappend far [format "%s %.1f um across and %.2f um up from %s" [$inst getName] $gap $rise [$bterm getName]]
+      }
+    }
+  }
+  verdict [expr {$count > 0 && [llength $far] == 0}] port_registers \
+    "$count registers at adc_* and dout_* ports, [llength $far] beyond $port_register_reach um or off their pin's row [lrange $far 0 4]"
 
   # Routing layers M1 to M7, with M8 and M9 for supply only
   set top_layer [[$tech findRoutingLayer [$block getMaxRoutingLayer]] getName]

@@ -339,11 +339,9 @@ retime_tree
 
 # Move port registers far off the port mean onto a neighbour's leaf
 # Sign-off holds every register on a port path within 44.4 ps of their mean
-# arrival. The dout_valid register sat alone on a leaf 47.2 ps after that
-# mean at SS (run top-19), while the dout_data registers beside it were
-# within it. A register more than 25 ps off at SS or FF tries the leaves of
-# the eight nearest port registers and keeps the one nearest the mean at
-# both corners.
+# arrival, and sink clustering can leave one register alone on a leaf. A
+# register more than 25 ps off at SS or FF tries the leaves of the eight
+# nearest port registers and keeps the one nearest the mean at both corners.
 proc port_register_arrivals {names} {
   set result {}
   foreach name $names {

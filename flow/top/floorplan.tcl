@@ -263,34 +263,11 @@ place_pins -hor_layers $pin_layers -ver_layers M5 -min_distance 2 -min_distance_
 # Anchor the port registers beside their pins
 # The converter's 578 ps leaves about 250 ps from a west pin to its input
 # register, and global placement otherwise pulled the registers 370 um east
-# toward their loads. Each register that a port reaches through at most
-# four cells is fixed in the first free sites of the row at its pin, so the
-# placer puts the gates between them. The output registers are held at the
-# east edge the same way.
-proc ports_near {iterm forward depth} {
-  set found {}
-  set net [$iterm getNet]
-  if {$net eq "NULL" || $depth == 0} {
-    return $found
-  }
-  foreach bterm [$net getBTerms] {
-    lappend found [list $bterm [llength [$net getITerms]]]
-  }
-  foreach other [$net getITerms] {
-    set inst [$other getInst]
-    if {[$other isOutputSignal] == $forward || [[$inst getMaster] isBlock]} {
-      continue
-    }
-    foreach pin [$inst getITerms] {
-      if {[$pin isOutputSignal] == $forward && [$pin getSigType] eq "SIGNAL"} {
-        foreach entry [ports_near $pin $forward [expr {$depth - 1}]] {
-          lappend found [list [lindex $entry 0] [expr {[lindex $entry 1] + [llength [$net getITerms]]}]]
-        }
-      }
-    }
-  }
-  return $found
-}
+# toward their loads. Each register that an adc_* port reaches through at
+# most four cells is fixed in the first free sites of the row at its pin, so
+# the placer puts the gates between them. The registers that drive dout_*
+# ports are held at the east edge the same way.
+source $scripts_dir/port_registers.tcl
 proc place_in_row {block inst y from step} {
   global taken_boxes reserved_width
   set width [expr {max([[$inst getMaster] getWidth], $reserved_width)}]
@@ -327,22 +304,17 @@ proc place_in_row {block inst y from step} {
 }
 proc anchor_registers {block pattern forward from step} {
   set count 0
-  foreach inst [$block getInsts] {
-    if {![string match $pattern [$inst getName]]} {
-      continue
-    }
-    set pin [$inst findITerm [expr {$forward ? "QN" : "D"}]]
-    set ports [lsort -integer -index 1 [ports_near $pin $forward 4]]
-    if {![llength $ports]} {
-      continue
-    }
-    set box [[lindex [[lindex $ports 0 0] getBPins] 0] getBBox]
+  foreach entry [registers_at_ports $block $pattern $forward] {
+    lassign $entry inst bterm
+    set box [[lindex [$bterm getBPins] 0] getBBox]
     set y [expr {([$box yMin] + [$box yMax]) / 2}]
     if {[place_in_row $block $inst $y $from $step]} {
       incr count
+    } else {
+      puts "No free site beside [$bterm getName] for [$inst getName]"
     }
   }
-  puts "Anchored $count registers matching $pattern"
+  puts "Anchored $count registers at the $pattern ports"
 }
 set site_dbu [expr {round($site_width * $dbu)}]
 
@@ -364,8 +336,8 @@ foreach inst [$block getInsts] {
     lappend taken_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
   }
 }
-anchor_registers $block u_input_stage.* 0 [expr {round($margin_x * $dbu) + 4 * $site_dbu}] $site_dbu
-anchor_registers $block u_output_stage.dout* 1 [expr {round($core_x1 * $dbu) - 4 * $site_dbu}] -$site_dbu
+anchor_registers $block adc_* 0 [expr {round($margin_x * $dbu) + 4 * $site_dbu}] $site_dbu
+anchor_registers $block dout_* 1 [expr {round($core_x1 * $dbu) - 4 * $site_dbu}] -$site_dbu
 
 # Place registers in the spine's middle rows around one x
 proc anchor_in_spine {block entries x label} {

@@ -67,7 +67,7 @@ $(TOP_DIR)/synth.v: $(TOP_STAMPS)/synth
 $(TOP_STAMPS)/floorplan: FORCE $(TOP_DIR)/synth.v
 	@test -f $(TILE_LEF) || { echo "no tile abstract at $(TILE_LEF): harden the tile or set TILE_LEF"; exit 1; }
 	@$(STAMP) $@ $(TOP_DIR)/synth.v $(TILE_VIEWS) flow/top/floorplan.tcl $(TOP_TCL) $(TOP_SDC) \
-	  scripts/scan_swap.tcl scripts/scan_util.tcl -- \
+	  scripts/scan_swap.tcl scripts/scan_util.tcl scripts/port_registers.tcl -- \
 	  "threads=$(TOP_THREADS)" "openroad=$(OPENROAD_VERSION)"
 
 $(TOP_DIR)/1_floorplan.odb: $(TOP_STAMPS)/floorplan
