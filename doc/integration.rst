@@ -90,9 +90,10 @@ ports                                         pins   edge  height (um)        la
 ``VDD``, ``VSS``                              mesh   face  whole die          M9
 ============================================  =====  ====  =================  ========
 
-The input capture registers are fixed in the first free sites beside the
-``adc_*`` pins, and the output registers beside the ``dout_*`` pins
-(``flow/top/floorplan.tcl``). Every data port has its own buffer at the pin
+Every register that an ``adc_*`` port feeds, and every register that drives
+a ``dout_*`` port, is found from its port and fixed in the first free sites
+of the row at its pin (``flow/top/floorplan.tcl``). The floorplan check holds
+each within 12 um of its pin. Every data port has its own buffer at the pin
 (``buffer_ports``), so each input loads your driver with one buffer input and
 its wire, and each output is driven by a buffer. ``ahb_hburst``,
 ``ahb_hprot`` and ``ahb_htrans[0]`` are not read, since each transfer is
@@ -360,7 +361,8 @@ setup at SS                     -116.1 ps on 103 endpoints inside the block (FFT
                                 register bus read data, subtract and input registers)
 slew at SS                      12 pins over 320 ps, worst 408 ps
 port register clock skew        ``dout_valid`` register 47.2 ps from the mean at SS,
-                                against 44.4 ps
+                                against 44.4 ps, when it was not fixed beside its pin;
+                                fixed there now, not yet signed off
 static drop on VDD              2.08% against 2.0%
 top utilization                 50.3% against the 52% start (run top-06)
 typical view of the top         not written by ``make top-views``

@@ -13,7 +13,7 @@ AHB-Lite port on a 400 MHz fabric clock.
 
 The design is **not signed off**. The tile is hardened to GDS, LEF and
 Liberty and its `signoff run` gives SIGNOFF PASS (run tile-06, rebuilt from
-synthesis on commit 93ea466 with the same figures). The top reaches GDS,
+synthesis on commits 93ea466 and f4e2e16 with the same figures). The top reaches GDS,
 netlist, SPEF, LEF and Liberty through make. Its last whole sign-off is that
 of run top-19 (commit d501443), pictured above, routed with no violation:
 SIGNOFF OPEN, with 25 checks passing (DRC, LVS, routing, equivalence,
@@ -32,7 +32,9 @@ about -100 ps at SS, near the routed figure, so the remaining miss is the
 top's own timing across the spine rather than the estimate. Its worst paths were
 placement: the spur adder tree had drifted 200 um west of its columns, and it
 is now held along the spine as the architecture plans (run top-26, tree
--2.3 ps at SS, global route pending). The locked limits now also hold each level's outline: the
+-2.3 ps at SS, -205.0 ps after repair at global route). Run top-27
+(commit f4e2e16) rebuilt the top with every port register fixed beside its
+pin; its first global route had not ended when these figures were written. The locked limits now also hold each level's outline: the
 tile meets its 7,913 um2, the top misses 84,800 um2 at 87,494 um2.
 
 ## Targets and measured results
@@ -61,7 +63,7 @@ specification's uncertainty, on extracted parasitics after routing.
 | tile setup at SS, 888.89 ps | slack at least 0 | +7.4 ps after a two-cell threshold-swap ECO (-0.7 ps before it) | tile sign-off, run tile-06 |
 | tile hold at SS and FF | slack at least 0 | +11.6 ps | tile sign-off, run tile-06 |
 | top setup and hold | slack at least 0 | -116.1 ps setup at SS (103 of 9,456 endpoints: FFT butterfly, register bus read data, subtract and input registers), +6.6 ps hold at FF; flat with the tiles -116.1 ps setup and +5.3 ps hold at FF | top sign-off and flat timing, run top-19 (commit d501443) |
-| top register clock spread | port registers within 44 ps of the mean, clock pin slew at most 60 ps at TT | `dout_valid` register 47.2 ps from the mean at SS (1 of 126), TT and FF pass; clock pin slew 30.9 ps at TT | top sign-off, run top-19 |
+| top register clock spread | port registers within 44 ps of the mean, clock pin slew at most 60 ps at TT | `dout_valid` register 47.2 ps from the mean at SS (1 of 126), TT and FF pass; clock pin slew 30.9 ps at TT (top-19). With the register fixed beside its pin, every port register within 15.2 ps of the mean at SS after the tree (top-27, placement estimate, not signed off) | top sign-off, run top-19; tree stage, run top-27 |
 | tile routing | no violation | 0 markers, 0 overflow | tile sign-off, run tile-05 |
 | top routing | no violation | 0 markers, 0 overflow, DRC and LVS pass | top sign-off, runs top-13 and top-19 |
 | SLVT share | at most 28% | tile 20.2%, top's own 8.5%, whole block 18.6% | SLVT share script, runs tile-06, top-19 |
@@ -114,8 +116,11 @@ Open, each listed in `signoff/pending`:
   on the top.
   Twelve pins at SS and one at TT were over the
   320 ps slew limit (worst 408 ps), and the `dout_valid` register's clock
-  arrived 47.2 ps after the port registers' mean at SS, against 44.4 ps; the
-  tree stage now moves such registers onto a neighbour's leaf. Flat timing
+  arrived 47.2 ps after the port registers' mean at SS, against 44.4 ps,
+  because the floorplan had not fixed it beside its pin. It is fixed there
+  from commit f4e2e16, and the floorplan check holds every port register at
+  its pin; run top-27's tree puts each within 15.2 ps of the mean at SS, but
+  the new layout is not yet routed or signed off. Flat timing
   with the tiles agrees on setup and passes hold (+5.3 ps at FF).
 * Static drop on VDD was 2.08% beside the SRAM column at the spine's north
   edge, and 1.72% on VSS (run top-19). The SRAM grid's 1.08 um halo had
@@ -183,7 +188,7 @@ It takes about 20 minutes on 15 cores. Other targets:
 | `make tile tile-cts tile-route tile-final tile-views` | tile from RTL to GDS, LEF and Liberty at SS and FF in `build/hsc_tile/` |
 | `make top top-cts top-grt top-route top-final top-views` | top from RTL to GDS, netlist, SPEF, LEF and Liberty in `build/hsc_top/` (needs the tile's views), global routing saved apart from detailed routing |
 | `make top-resize` | resizing and buffering ECO on the routed top from its own extraction, every signal wire routed again; the threshold-swap stage takes its result with `TOP_RESIZE_ECO=1` |
-| `make floorplan-check` | utilization, pin sides, orientation, channels, keep-outs and layers of both levels, and the top's scan chains |
+| `make floorplan-check` | utilization, pin sides, port registers beside their pins, orientation, channels, keep-outs and layers of both levels, and the top's scan chains |
 | `make tile-bitslice-final` | bit-slice rule on the routed tile |
 | `make scan-sim` | scan shift through every chain of the routed tile and top |
 | `make reset-x`, `make reset-x-netlist`, `make reset-x-final` | four-state reset simulation in Icarus: RTL, synthesized and routed netlists |
