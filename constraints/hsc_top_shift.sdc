@@ -67,9 +67,9 @@ set_output_delay {*}$on_hclk -min 0 $ahb_outputs
 # Asynchronous resets
 # Each reset pin reaches only the first stage of its synchronizer. It is
 # bounded by its domain's period and has no hold check. The zero input delay
-# only gives the path a start.
-set_input_delay {*}$on_clk 0 [get_ports rst_n]
-set_input_delay {*}$on_hclk 0 [get_ports hresetn]
+# only gives the path a start, so it names the clock without a reference pin.
+set_input_delay -clock clk 0 [get_ports rst_n]
+set_input_delay -clock hclk 0 [get_ports hresetn]
 # clk domain reset
 set_max_delay $clk_period -ignore_clock_latency -from [get_ports rst_n] -to [get_pins {u_reset_sync.u_sync.stage_first/D}]
 set_false_path -hold -from [get_ports rst_n] -to [get_pins {u_reset_sync.u_sync.stage_first/D}]

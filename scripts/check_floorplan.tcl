@@ -244,11 +244,17 @@ if {$level eq $tile_master} {
   verdict [expr {[llength $misplaced] == 0}] pin_sides "[llength $misplaced] pins misplaced [lrange $misplaced 0 4]"
 
   # Port registers in the row of their pin, at the die edge
+  # A register at an input and an output port is held at the first found.
   set count 0
   set far {}
-  foreach {pattern forward} {adc_* 0 dout_* 1} {
+  set seen {}
+  foreach {pattern forward} {adc_* 0 dout_* 1 ahb_* 0 ahb_* 1 irq 1} {
     foreach entry [registers_at_ports $block $pattern $forward] {
       lassign $entry inst bterm
+      if {[dict exists $seen $inst]} {
+        continue
+      }
+      dict set seen $inst 1
       incr count
       set pin [[lindex [$bterm getBPins] 0] getBBox]
       set box [$inst getBBox]
@@ -260,7 +266,7 @@ if {$level eq $tile_master} {
     }
   }
   verdict [expr {$count > 0 && [llength $far] == 0}] port_registers \
-    "$count registers at adc_* and dout_* ports, [llength $far] beyond $port_register_reach um or off their pin's row [lrange $far 0 4]"
+    "$count registers at adc_*, dout_*, ahb_* and irq ports, [llength $far] beyond $port_register_reach um or off their pin's row [lrange $far 0 4]"
 
   # Routing layers M1 to M7, with M8 and M9 for supply only
   set top_layer [[$tech findRoutingLayer [$block getMaxRoutingLayer]] getName]

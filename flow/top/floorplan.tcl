@@ -266,7 +266,11 @@ place_pins -hor_layers $pin_layers -ver_layers M5 -min_distance 2 -min_distance_
 # toward their loads. Each register that an adc_* port reaches through at
 # most four cells is fixed in the first free sites of the row at its pin, so
 # the placer puts the gates between them. The registers that drive dout_*
-# ports are held at the east edge the same way.
+# ports are held at the east edge the same way, and the AHB-Lite slave's
+# and the interrupt's registers at their pins too: left free, the slave's 96
+# cells went 390 um east toward the crossing, and each read data bit reached
+# its west pin by an unbuffered wire of 134.5 fF from the output buffer
+# beside them, 79.1 ps over the port budget at global route (run top-28).
 source $scripts_dir/port_registers.tcl
 proc place_in_row {block inst y from step} {
   global taken_boxes reserved_width
@@ -306,6 +310,10 @@ proc anchor_registers {block pattern forward from step} {
   set count 0
   foreach entry [registers_at_ports $block $pattern $forward] {
     lassign $entry inst bterm
+    # Held already beside another port
+    if {[$inst getPlacementStatus] eq "FIRM"} {
+      continue
+    }
     set box [[lindex [$bterm getBPins] 0] getBBox]
     set y [expr {([$box yMin] + [$box yMax]) / 2}]
     if {[place_in_row $block $inst $y $from $step]} {
@@ -338,6 +346,9 @@ foreach inst [$block getInsts] {
 }
 anchor_registers $block adc_* 0 [expr {round($margin_x * $dbu) + 4 * $site_dbu}] $site_dbu
 anchor_registers $block dout_* 1 [expr {round($core_x1 * $dbu) - 4 * $site_dbu}] -$site_dbu
+anchor_registers $block ahb_* 0 [expr {round($margin_x * $dbu) + 4 * $site_dbu}] $site_dbu
+anchor_registers $block ahb_* 1 [expr {round($margin_x * $dbu) + 4 * $site_dbu}] $site_dbu
+anchor_registers $block irq 1 [expr {round($core_x1 * $dbu) - 4 * $site_dbu}] -$site_dbu
 
 # Place registers in the spine's middle rows around one x
 proc anchor_in_spine {block entries x label} {
