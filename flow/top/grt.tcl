@@ -100,16 +100,42 @@ foreach tile [macros_of $block $tile_master] {
   }
 }
 puts "Die margins closed to global route beyond $closed tiles"
+
+# Take the tree's non-default rules off the clock nets
+# The tree builder gives its root nets and the clock gates' outputs double
+# spacing (35 nets). When overflow is left after the congestion rounds on a
+# net under such a rule, the router takes the rule off that one net and runs
+# all its rounds again: run top-27's first route was in its fourth set of 50
+# rounds after 135 minutes, three nets off their rule, its overflow unknown.
+# The clock nets are then routed at the signal rule, and the clock's slew
+# and skew are judged on the extraction at sign-off.
+set ndr_nets 0
+foreach net [$block getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    $net setNonDefaultRule NULL
+    incr ndr_nets
+  }
+}
+puts "Clock nets taken off their non-default rule: $ndr_nets"
+
 # Finish the first route with its overflow, if any
 # With the placement repair's 384 buffers, 50 rounds left 265 overflows in
 # 71 gcells, all on four nets into the ring SRAM's address pins beside the
 # north-east tile's corner (run top-23). Repair reroutes those nets again
 # and the last incremental route reports what remains.
-global_route -congestion_iterations 50 -verbose -allow_congestion \
+# Layer assignment weighs each net's resistance against its slack and lifts
+# critical nets to the upper layers (M7 demand 35,626 against 20,802). On
+# top-27's tree database the first route read -391.1 ps, and -35.6 ps of
+# hold, against -492.7 ps and -65.8 ps without it, at 530 overflows against
+# 545. Holding the clock to M6 and M7 instead, the layers of the tree's
+# estimate, read -463.0 ps with 936 overflows, most on M6 and M7, and left
+# the trackers' clock spread at 154.3 ps against 124.6 ps (run top-28).
+global_route -congestion_iterations 50 -verbose -allow_congestion -resistance_aware \
   -congestion_report_file [file join $report_dir congestion_route.rpt]
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
+report_clock_groups $block [file join $report_dir clock_groups_route.txt]
 
 # Repair with the routes' parasitics
 # The routed top read about 100 ps worse in setup, 15 ps worse in hold and
