@@ -19,9 +19,10 @@ set spine_width 28.0
 set channel_width 6.0
 set channel_max 10.0
 set macro_halo 1.08
-# Registers of neighbouring pins share a row, up to four side by side at
-# 2.92 um, so the farthest stands about 11 um from its pin.
-set port_register_reach 12.0
+# Registers of neighbouring pins share a row, up to five side by side at
+# 2.92 um where the AHB-Lite pins stand three to a row, so the farthest
+# stands about 13.6 um from its pin.
+set port_register_reach 15.0
 set tile_cell_area_plan 3500.0
 
 # Routing layers
