@@ -90,10 +90,11 @@ ports                                         pins   edge  height (um)        la
 ``VDD``, ``VSS``                              mesh   face  whole die          M9
 ============================================  =====  ====  =================  ========
 
-Every register that an ``adc_*`` port feeds, and every register that drives
-a ``dout_*`` port, is found from its port and fixed in the first free sites
-of the row at its pin (``flow/top/floorplan.tcl``). The floorplan check holds
-each within 12 um of its pin. Every data port has its own buffer at the pin
+Every register that an ``adc_*`` or ``ahb_*`` input feeds, and every
+register that drives a ``dout_*`` or ``ahb_*`` output or ``irq``, is found
+from its port and fixed in the first free sites of the row at its pin
+(``flow/top/floorplan.tcl``). The floorplan check holds each within 15 um of
+its pin. Every data port has its own buffer at the pin
 (``buffer_ports``), so each input loads your driver with one buffer input and
 its wire, and each output is driven by a buffer. ``ahb_hburst``,
 ``ahb_hprot`` and ``ahb_htrans[0]`` are not read, since each transfer is

@@ -588,7 +588,9 @@ and leave at the east end. Phases and residuals are broadcast from the spine
 centre, between tile columns 1 and 2, out to each half. Spur sums flow back to
 the centre. The FFT and its SRAMs sit in the east column. The input capture
 registers are placed beside the ``adc_*`` pins and the output registers beside
-the ``dout_*`` pins.
+the ``dout_*`` pins. The AHB-Lite slave's registers at its ports stand beside
+the ``ahb_*`` pins at the west end of the spine, and the interrupt register
+beside ``irq``.
 
 The outlines come from the measured cell areas of synthesis at ``QW_DEPTH``
 128, with flops counted at their scan size.

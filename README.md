@@ -34,7 +34,15 @@ placement: the spur adder tree had drifted 200 um west of its columns, and it
 is now held along the spine as the architecture plans (run top-26, tree
 -2.3 ps at SS, -205.0 ps after repair at global route). Run top-27
 (commit f4e2e16) rebuilt the top with every port register fixed beside its
-pin; its first global route had not ended when these figures were written. The locked limits now also hold each level's outline: the
+pin. Its global route looped on the clock tree's non-default rules until
+commit cf2f11a took them off before routing (run top-28, -320.4 ps after
+repair); resistance-aware layer assignment then brought the same database
+to -185.8 ps with +10.4 ps of hold at FF (run top-28-resistance). Run
+top-29 (commit cf2f11a, with the AHB-Lite slave's registers fixed at their
+pins and the reset pins' bound corrected) reads -0.2 ps after the tree;
+its first global route read -747.1 ps before repair (top-28-resistance:
+-391.1 ps) with 735 overflows, and its repair had not ended when these
+figures were written. The locked limits now also hold each level's outline: the
 tile meets its 7,913 um2, the top misses 84,800 um2 at 87,494 um2.
 
 ## Targets and measured results
@@ -62,8 +70,8 @@ specification's uncertainty, on extracted parasitics after routing.
 | top outline (locked goal) | at most 84,800 um2 | 87,494 um2, open | run top-19 |
 | tile setup at SS, 888.89 ps | slack at least 0 | +7.4 ps after a two-cell threshold-swap ECO (-0.7 ps before it) | tile sign-off, run tile-06 |
 | tile hold at SS and FF | slack at least 0 | +11.6 ps | tile sign-off, run tile-06 |
-| top setup and hold | slack at least 0 | -116.1 ps setup at SS (103 of 9,456 endpoints: FFT butterfly, register bus read data, subtract and input registers), +6.6 ps hold at FF; flat with the tiles -116.1 ps setup and +5.3 ps hold at FF | top sign-off and flat timing, run top-19 (commit d501443) |
-| top register clock spread | port registers within 44 ps of the mean, clock pin slew at most 60 ps at TT | `dout_valid` register 47.2 ps from the mean at SS (1 of 126), TT and FF pass; clock pin slew 30.9 ps at TT (top-19). With the register fixed beside its pin, every port register within 15.2 ps of the mean at SS after the tree (top-27, placement estimate, not signed off) | top sign-off, run top-19; tree stage, run top-27 |
+| top setup and hold | slack at least 0 | -116.1 ps setup at SS (103 of 9,456 endpoints: FFT butterfly, register bus read data, subtract and input registers), +6.6 ps hold at FF; flat with the tiles -116.1 ps setup and +5.3 ps hold at FF. Since the RTL changes, global route repair reads -185.8 ps at SS and +10.4 ps hold at FF on the fitted estimate (top-28-resistance, not routed) | top sign-off and flat timing, run top-19 (commit d501443); global route stage, run top-28-resistance |
+| top register clock spread | port registers within 44 ps of the mean, clock pin slew at most 60 ps at TT | `dout_valid` register 47.2 ps from the mean at SS (1 of 126), TT and FF pass; clock pin slew 30.9 ps at TT (top-19). With the register fixed beside its pin, every port register within 15.2 ps (top-27) and 21.7 ps (top-29) of the mean at SS after the tree, on the placement estimate; spread over 66.9 ps at global route (top-28-resistance); not signed off | top sign-off, run top-19; tree and global route stages, runs top-27 to top-29 |
 | tile routing | no violation | 0 markers, 0 overflow | tile sign-off, run tile-05 |
 | top routing | no violation | 0 markers, 0 overflow, DRC and LVS pass | top sign-off, runs top-13 and top-19 |
 | SLVT share | at most 28% | tile 20.2%, top's own 8.5%, whole block 18.6% | SLVT share script, runs tile-06, top-19 |
@@ -119,9 +127,23 @@ Open, each listed in `signoff/pending`:
   arrived 47.2 ps after the port registers' mean at SS, against 44.4 ps,
   because the floorplan had not fixed it beside its pin. It is fixed there
   from commit f4e2e16, and the floorplan check holds every port register at
-  its pin; run top-27's tree puts each within 15.2 ps of the mean at SS, but
-  the new layout is not yet routed or signed off. Flat timing
+  its pin; run top-27's tree puts each within 15.2 ps of the mean at SS and
+  top-29's within 21.7 ps, but the clock spreads again at global route
+  (66.9 ps for the port registers in top-28-resistance, on the fitted
+  capacitance, which routed clock nets have not shown), and no new layout is
+  routed or signed off. Flat timing
   with the tiles agrees on setup and passes hold (+5.3 ps at FF).
+* At global route the whole clock tree is slower and wider than the tree
+  stage built it: the mean arrival rose from 552 to 672 ps at SS and the
+  trackers' spread from 48.3 to 144.6 ps (run top-28). The tree stage
+  estimates every clock wire on M6 with the platform's capacitance, while
+  global route takes M4 and M5 for most clock wire and the fitted values;
+  about half of the added latency is that capacitance, the rest comes with
+  the routes. Holding the clock to M6 and M7 at global route crowded those
+  layers and did not narrow the spread. Global route also takes the tree's
+  double-spacing rules off its 35 root and gate nets (commit cf2f11a), since
+  the router otherwise loops on them; the routed clock then has no
+  non-default rule.
 * Static drop on VDD was 2.08% beside the SRAM column at the spine's north
   edge, and 1.72% on VSS (run top-19). The SRAM grid's 1.08 um halo had
   stopped the M5 straps short of the outermost rails there, which had 7 and
