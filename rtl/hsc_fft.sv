@@ -34,12 +34,13 @@ module hsc_fft (
 );
 
   // Copy the reset beside the butterfly
-  // The copy takes the whole reset, one edge late, since a copy of rst_gate's
-  // terms would be merged with rst_gate by synthesis. The twiddle grant and the
-  // overrun flag answer the control port and keep the top's reset.
+  // The gated registers take the unit's reset registered once more, so they
+  // leave reset one edge after the rest of the top. The twiddle grant and the
+  // overrun flag answer the control port and keep the unit's reset.
   logic rst_local;
   logic rst_gate_hold;
 
+  (* keep *)
   always_ff @(posedge clk) begin
     rst_local     <= rst;
     rst_gate_hold <= rst_gate;

@@ -36,6 +36,20 @@ module hsc_top (
   logic        rst_sync;
   logic [1:0]  rst_hold;
   logic        rst_gate;
+  logic        rst_ctrl;
+  logic        rst_input_stage;
+  logic        rst_spur_sum;
+  logic        rst_subtract;
+  logic        rst_output_stage;
+  logic        rst_lane_select;
+  logic        rst_tracker_a;
+  logic        rst_tracker_b;
+  logic        rst_feeder_west;
+  logic        rst_feeder_east;
+  logic        rst_config_spine;
+  logic        rst_coef_spine;
+  logic        rst_fft;
+  logic        rst_snapshot;
   logic [31:0] count;
   logic        count_tick;
 
@@ -152,13 +166,35 @@ module hsc_top (
 
   assign rst = rst_sync | rst_hold[0] | rst_hold[1];
 
+  // Copy the reset beside each unit
+  // One net from the synchronizer could not reach every register of the top in
+  // a cycle, so each unit takes its own registered copy. The copies are kept,
+  // because synthesis merges registers that share an input.
+  (* keep *)
+  always_ff @(posedge clk) begin
+    rst_ctrl         <= rst;
+    rst_input_stage  <= rst;
+    rst_spur_sum     <= rst;
+    rst_subtract     <= rst;
+    rst_output_stage <= rst;
+    rst_lane_select  <= rst;
+    rst_tracker_a    <= rst;
+    rst_tracker_b    <= rst;
+    rst_feeder_west  <= rst;
+    rst_feeder_east  <= rst;
+    rst_config_spine <= rst;
+    rst_coef_spine   <= rst;
+    rst_fft          <= rst;
+    rst_snapshot     <= rst;
+  end
+
   // Register the reset for the clock-gate enables
   // A gate's clock comes early by its branch's delay, and the reset spans the
-  // spine, so the enables take a registered copy. It covers the reset window
-  // from its second edge to its last, which leaves at least two edges to reset
-  // the gated registers and passes no edge after the window.
+  // spine, so the enables take a registered copy. It is high from the second
+  // edge of the units' reset to the last, which leaves at least two edges to
+  // reset the gated registers and passes no edge after the window.
   always_ff @(posedge clk) begin
-    rst_gate <= rst_sync | rst_hold[0];
+    rst_gate <= rst_hold[0] | rst_hold[1];
   end
 
   // Control port, crossing and configuration registers
@@ -166,7 +202,7 @@ module hsc_top (
     .hclk            (hclk),
     .hresetn         (hresetn),
     .clk             (clk),
-    .rst             (rst),
+    .rst             (rst_ctrl),
     .scan_en         (scan_en),
     .ahb_hsel        (ahb_hsel),
     .ahb_haddr       (ahb_haddr),
@@ -228,7 +264,7 @@ module hsc_top (
   // Input capture at the west edge
   hsc_input_stage u_input_stage (
     .clk       (clk),
-    .rst       (rst),
+    .rst       (rst_input_stage),
     .adc_valid (adc_valid),
     .adc_data  (adc_data),
     .adc_ovr   (adc_ovr),
@@ -240,7 +276,7 @@ module hsc_top (
   // Spur sum from the tile columns
   hsc_spur_sum u_spur_sum (
     .clk   (clk),
-    .rst   (rst),
+    .rst   (rst_spur_sum),
     .spur  (spur),
     .total (total)
   );
@@ -248,7 +284,7 @@ module hsc_top (
   // Subtract and saturate at the spine centre
   hsc_subtract u_subtract (
     .clk     (clk),
-    .rst     (rst),
+    .rst     (rst_subtract),
     .x_valid (x_valid),
     .x_data  (x_data),
     .x_ovr   (x_ovr),
@@ -261,7 +297,7 @@ module hsc_top (
   // Transport and output at the east edge
   hsc_output_stage u_output_stage (
     .clk        (clk),
-    .rst        (rst),
+    .rst        (rst_output_stage),
     .y_valid    (y_valid),
     .y_data     (y_data),
     .dout_valid (dout_valid),
@@ -271,7 +307,7 @@ module hsc_top (
   // Residual for the LMS
   hsc_lane_select u_lane_select (
     .clk             (clk),
-    .rst             (rst),
+    .rst             (rst_lane_select),
     .y_valid         (y_valid),
     .y_data          (y_data),
     .y_ovr           (y_ovr),
@@ -286,7 +322,7 @@ module hsc_top (
 
   hsc_tracker u_tracker_a (
     .clk         (clk),
-    .rst         (rst),
+    .rst         (rst_tracker_a),
     .rst_gate    (rst_gate),
     .scan_en     (scan_en),
     .count_tick  (count_tick),
@@ -304,7 +340,7 @@ module hsc_top (
 
   hsc_tracker u_tracker_b (
     .clk         (clk),
-    .rst         (rst),
+    .rst         (rst_tracker_b),
     .rst_gate    (rst_gate),
     .scan_en     (scan_en),
     .count_tick  (count_tick),
@@ -325,7 +361,7 @@ module hsc_top (
   // Broadcast feeders, west and east of the centre
   hsc_feeder u_feeder_west (
     .clk             (clk),
-    .rst             (rst),
+    .rst             (rst_feeder_west),
     .phase_a         (phase_a),
     .step_a          (freq_a),
     .phase_b         (phase_b),
@@ -346,7 +382,7 @@ module hsc_top (
 
   hsc_feeder u_feeder_east (
     .clk             (clk),
-    .rst             (rst),
+    .rst             (rst_feeder_east),
     .phase_a         (phase_a),
     .step_a          (freq_a),
     .phase_b         (phase_b),
@@ -368,7 +404,7 @@ module hsc_top (
   // Tile configuration and reset
   hsc_config_spine u_config_spine (
     .clk         (clk),
-    .rst         (rst),
+    .rst         (rst_config_spine),
     .tile_enable (tile_enable),
     .tile_adapt  (tile_adapt),
     .tile_tone   (tile_tone),
@@ -387,7 +423,7 @@ module hsc_top (
   // Coefficient copies for trackers, snapshot and control
   hsc_coef_spine u_coef_spine (
     .clk       (clk),
-    .rst       (rst),
+    .rst       (rst_coef_spine),
     .tile_coef (tile_coef),
     .coef      (coef)
   );
@@ -395,7 +431,7 @@ module hsc_top (
   // FFT and peak search
   hsc_fft u_fft (
     .clk           (clk),
-    .rst           (rst),
+    .rst           (rst_fft),
     .rst_gate      (rst_gate),
     .scan_en       (scan_en),
     .start         (fft_start),
@@ -426,7 +462,7 @@ module hsc_top (
   // Snapshot ring
   hsc_snapshot u_snapshot (
     .clk             (clk),
-    .rst             (rst),
+    .rst             (rst_snapshot),
     .rst_gate        (rst_gate),
     .scan_en         (scan_en),
     .count           (count),

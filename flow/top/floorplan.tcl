@@ -383,7 +383,7 @@ proc anchor_in_spine {block entries x label} {
 # cycle (-41 ps after placement, run top-02). The registers fill the middle
 # rows of the spine outward from the channel between tile columns 1 and 2.
 # The reset synchronizer and its hold stages go first, because the reset
-# reaches every register from the west edge to the SRAMs in one cycle. Left
+# reaches the units' copies from the west edge to the SRAMs in one cycle. Left
 # free, they sat 348 um from the west edge and the reset reached the input
 # registers 40 ps late (run top-10).
 set centre_x [expr {round(($tile_x0 + 2 * $tile_width + 1.5 * $tile_channel) * $dbu)}]

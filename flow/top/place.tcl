@@ -17,13 +17,14 @@ estimate_parasitics -placement
 # Synthesis strung the synchronous reset through a chain of BUFx2 cells, each
 # driving part of the registers. Placed at their loads' centres, the chain
 # crossed the spine four times on its way to the west input registers. The
-# buffers behind the reset registers, the FFT's local copy among them, are
-# removed here, so that repair builds the reset's tree from the placement.
+# buffers behind the reset registers, the units' copies and the FFT's local
+# copy among them, are removed here, so that repair builds the reset's tree
+# from the placement. The gates' copy keeps its buffers.
 set reset_buffers {}
 set frontier {}
 foreach inst [$block getInsts] {
   set name [string map {\\ ""} [$inst getName]]
-  if {[string match {rst_hold\[*} $name] || $name in {u_reset_sync.u_sync.stage_last u_fft.rst_local}} {
+  if {([string match {rst_*} $name] && $name ne "rst_gate") || $name in {u_reset_sync.u_sync.stage_last u_fft.rst_local}} {
     lappend frontier $inst
   }
 }
