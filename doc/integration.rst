@@ -142,7 +142,7 @@ synchronously (specification, Clocks and resets).
 ============  ========  ============================================================
 reset         domain    effect when asserted alone
 ============  ========  ============================================================
-``rst_n``     ``clk``   From the second edge after it falls, every register of the
+``rst_n``     ``clk``   From the third edge after it falls, every register of the
                         domain returns to its reset value: tiles disabled with zero
                         coefficients, trackers disabled with ``P`` and ``F`` zero,
                         the FFT idle, the ring pointer and ``COUNT`` at zero. The
@@ -158,10 +158,10 @@ reset         domain    effect when asserted alone
                         with.
 ============  ========  ============================================================
 
-After ``rst_n`` rises at edge ``j``, edge ``j + 3`` is the last reset edge and
-group 0 is captured at edge ``j + 4``. ``hresetn`` ends its reset at edge
+After ``rst_n`` rises at edge ``j``, edge ``j + 4`` is the last reset edge and
+group 0 is captured at edge ``j + 5``. ``hresetn`` ends its reset at edge
 ``j + 1`` of ``hclk``. An ``FFT_DONE`` or ``SNAP_WRAP`` event raised less than
-three ``hclk`` cycles before the first reset edge (``k + 2``) of a ``clk``
+three ``hclk`` cycles before the first reset edge (``k + 3``) of a ``clk``
 reset can be lost.
 
 I/O budgets

@@ -418,20 +418,27 @@ AHB-Lite slave, its half of the crossing, the interrupt status and ``irq``.
 
 Each reset pin is asynchronous and passes a two-stage synchronizer in its own
 domain. Every flop behind it resets synchronously, because ASAP7 scan flops
-have no asynchronous reset. If ``rst_n`` is low at ``clk`` edge ``k``, the
-domain is reset at edges ``k + 2`` and later. If ``rst_n`` is first high at
-edge ``j``, edge ``j + 3`` is the last reset edge, ``COUNT`` is 0 in the cycle
-after it, and group 0 is captured at edge ``j + 4``. ``hresetn`` behaves in the
-same way in ``hclk`` cycles, without the two extra edges, so its last reset
-edge is ``j + 1``. The ``clk`` domain runs, and leaves reset, with ``hclk``
-stopped.
+have no asynchronous reset. In the ``clk`` domain the synchronizer's output is
+held for two more edges. The reset from one synchronizer could not reach every
+register of the top in one cycle (-185.8 ps at SS, run top-28-resistance,
+global route), so each unit of the top registers its own copy, placed beside
+the unit's registers, and the domain's reset is one edge later.
 
-The tiles get a registered copy of the ``clk`` domain's reset and register it
-again, so they enter and leave reset two cycles later than the top. The two
-extra edges of the ``clk`` domain's reset make sure that the tiles' spur
-registers are cleared before the adder tree leaves reset, even for a pulse of
-one cycle. After reset every tile is disabled and its coefficient is zero, so
-the later end of the tiles' reset has no visible effect.
+If ``rst_n`` is low at ``clk`` edge ``k``, the top's units are reset at edges
+``k + 3`` and later. If ``rst_n`` is first high at edge ``j``, edge ``j + 4``
+is the last reset edge, ``COUNT`` is 0 in the cycle after it, and group 0 is
+captured at edge ``j + 5``. ``hresetn`` has neither the hold nor the copies, so
+if it is low at ``hclk`` edge ``k`` and first high at edge ``j``, the ``hclk``
+domain is reset at edges ``k + 2`` to ``j + 1``. The ``clk`` domain runs, and
+leaves reset, with ``hclk`` stopped.
+
+The tiles take ``tile_rst_n``, which the configuration spine registers from
+its own copy, and register it again, so they enter and leave reset two cycles
+after the top's units (edges ``k + 5`` to ``j + 6``). The two edges of the hold
+make sure that the tiles' spur registers are cleared before the adder tree
+leaves reset, even for a pulse of one cycle. After reset every tile is disabled
+and its coefficient is zero, so the later end of the tiles' reset has no
+visible effect.
 
 A reset of one domain alone
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -469,11 +476,11 @@ reset alone:
   Access to ``clk``-domain addresses is accepted again at most three ``hclk``
   cycles after that. After a reset of 16 ``clk`` cycles or more, which outlasts
   the round trip of the status, that is at most three ``hclk`` cycles plus two
-  ``clk`` cycles after the last reset edge (``j + 3``). A shorter reset adds at
+  ``clk`` cycles after the last reset edge (``j + 4``). A shorter reset adds at
   most four ``hclk`` cycles and two ``clk`` cycles. The first access accepted
   completes normally.
 * An ``FFT_DONE`` or ``SNAP_WRAP`` event raised less than three ``hclk`` cycles
-  before the first reset edge (``k + 2``) of a ``clk`` reset can be lost,
+  before the first reset edge (``k + 3``) of a ``clk`` reset can be lost,
   because the event crossing is masked from then on so that the reset itself
   raises no event.
 
@@ -518,31 +525,32 @@ domain's synchronous reset, and in the tile ``cfg_clear``, so that gated flops
 are reset. A tile that is disabled clears its spur register before its gate
 closes.
 
-The top's gates take a registered copy of the reset, which is high from the
-second reset edge to the last (``k + 3`` to ``j + 3``). A gate's clock arrives
-early by the delay of the branch behind it, and the reset, which reaches every
-register of the top in one cycle, missed the tracker gates' enables by 180 to
-296 ps after trial clock trees. The gated registers of the top are therefore
-reset from edge ``k + 2`` or ``k + 3``, which no output shows, since the
-domain's outputs are held in reset over the whole window. The window covers at
-least two edges and passes no edge after the last reset edge.
+The top's gates take their own registered copy of the reset, made from the
+two hold stages, which is high from the second reset edge of the top's units
+to the last (``k + 4`` to ``j + 4``). A gate's clock arrives early by the delay
+of the branch behind it, and a reset that takes a whole cycle to reach its
+registers missed the tracker gates' enables by 180 to 296 ps after trial clock
+trees. The gated registers of the top are therefore reset from edge ``k + 3``
+or ``k + 4``, which no output shows, since the domain's outputs are held in
+reset over the whole window. The window covers at least two edges and passes
+no edge after the last reset edge.
 
-The FFT's registers behind its gate take their own copy of the reset,
-registered beside the butterfly, because the butterfly's registers missed
-setup by up to 54 ps through the top's reset tree (run top-19). The copy is
-high on edges ``k + 3`` to ``j + 4``. The FFT's gate enable adds the gates'
-copy registered once more, so the gate is open on every edge of that window and
-on none after it. The FFT therefore enters and leaves reset one edge after the
-rest of the top.
+The FFT's registers behind its gate take a local copy, which registers the
+FFT's copy once more beside the butterfly, because the butterfly's registers
+missed setup by up to 54 ps through the top's reset tree (run top-19). The
+local copy is high on edges ``k + 4`` to ``j + 5``. The FFT's gate enable adds
+the gates' copy registered once more, so the gate is open on every edge of that
+window and on none after it. The FFT therefore enters and leaves reset one edge
+after the rest of the top.
 A transform that is running when the reset comes takes one more step on edge
-``k + 2``, so its data-bank and twiddle reads and its data-bank writes can go
-on to edge ``k + 3``. A done pulse or seed from that step falls inside the
+``k + 3``, so its data-bank and twiddle reads and its data-bank writes can go
+on to edge ``k + 4``. A done pulse or seed from that step falls inside the
 reset of the control port and the trackers, which drops it, so it raises no
 interrupt and loads no frequency. The twiddle port's grant and the overrun flag
-stay on the top's reset, so no port access reaches the twiddle store during
-the reset. On edge ``j + 4`` the FFT is already idle with its reset values, so
-the later end has no visible effect: ``FFT_BUSY`` reads 0 and no SRAM is
-accessed after the reset.
+stay on the FFT's copy, which has the edges of the other units, so no port
+access reaches the twiddle store during the reset. On edge ``j + 5`` the FFT is
+already idle with its reset values, so the later end has no visible effect:
+``FFT_BUSY`` reads 0 and no SRAM is accessed after the reset.
 
 Every flop is a scan flop. Each tile has four chains. The top threads the tile
 chains in its RTL, tile ``j``'s four chains into top chain ``j``, and adds its
