@@ -325,7 +325,7 @@ module hsc_tb;
   longint      count_now = 0;
   logic        running = 1'b0;
   logic [22:0] lfsr = 23'd1;
-  longint      zero_from_edge = 3;
+  longint      zero_from_edge = 4;
   longint      start_edge = -1;
   logic        rst_assert_req = 1'b0;
   logic        rst_release_req = 1'b0;
@@ -535,17 +535,17 @@ module hsc_tb;
       rst_n <= 1'b0;
       rst_assert_req = 1'b0;
       rst_fall_armed = 1'b0;
-      zero_from_edge = clk_edge + 3;
+      zero_from_edge = clk_edge + 4;
       $display("[%0.1f ns] COUNT %0d: rst_n driven low", $realtime, count_now);
     end
     if (rst_release_req) begin
       rst_n <= 1'b1;
       rst_release_req = 1'b0;
-      start_edge = clk_edge + 4;
+      start_edge = clk_edge + 5;
       $display("[%0.1f ns] rst_n driven high", $realtime);
     end
 
-    // Enter reset when the synchronizer has acted
+    // Enter reset when the units' copies have acted
     if (running && clk_edge >= zero_from_edge) begin
       running = 1'b0;
       $display("[%0.1f ns] clk domain in reset", $realtime);
@@ -2460,7 +2460,7 @@ module hsc_tb;
       periods = periods + 1;
     write_count = longint'(count_seen) + periods * common_cycles;
     target = issued + real'(periods) * common_ns;
-    rst_pulse_count = write_count + offset - 2;
+    rst_pulse_count = write_count + offset - 3;
 
     // Issue the write on the same hclk phase
     while ($realtime < target - 0.001)
@@ -2807,7 +2807,7 @@ module hsc_tb;
 
   // reset_first run
 
-  // Time of the clk edge that ends the domain's reset. The release is known four clk edges
+  // Time of the clk edge that ends the domain's reset. The release is known five clk edges
   // ahead, which leaves time to meet the hclk edge before it.
   task automatic clk_exit_time(output realtime exit_time);
     do begin
