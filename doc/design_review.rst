@@ -3,9 +3,9 @@ Design review
 
 The plan was reviewed before design work by reviewers who had no part in it,
 working concrete cases through it. A second review of the plan added cases
-R11 to R15. Each row gives the failing case, its severity, the fix now in the
-specification or the reason for none, and the testbench run or flow run that
-covers it. Bench runs are named by their ``+test`` argument.
+R11 to R15, and a review of the per-unit reset copies added R18 to R22. Each
+row gives the failing case, its severity, the fix now in the specification or
+the reason for none, and the testbench run or flow run that covers it. Bench runs are named by their ``+test`` argument.
 
 .. list-table::
    :header-rows: 1
@@ -149,6 +149,51 @@ covers it. Bench runs are named by their ``+test`` argument.
      - ``SHIFT``, ``ADAPT`` and ``ENABLE`` are read together, at the active
        value of ``r + 3``.
      - ``clean_tone``, ``workload``
+   * - R18
+     - The ``clk`` domain's reset reaches every register of the top from one
+       synchronizer on one net. At global route the trackers' and feeders'
+       phase registers and the configuration spine miss setup at SS by up to
+       185.8 ps, through about 15 buffers along the spine (run
+       top-28-resistance).
+     - serious
+     - Each unit of the top registers its own copy of the reset, kept apart in
+       synthesis, so the domain's reset edges move one later (``k + 3`` to
+       ``j + 4``).
+     - ``reset_clk``, ``reset_pulse``, ``reset_first``, ``reset_fft``; run
+       top-32 (global route)
+   * - R19
+     - If the crossing's synchronizer stages were reset, a one-cycle ``rst_n``
+       pulse during an open transfer would let the ``clk`` side see the
+       request low from the reset value, and then perform the request left
+       over from before the reset.
+     - moderate
+     - The synchronizer stages have no reset. The specification now says so.
+     - ``reset_pulse``
+   * - R20
+     - Read as the gates' copy registered once more alone, the FFT's gate
+       enable leaves the gate shut on edge ``k + 4``, the first edge of the
+       FFT's local reset.
+     - minor
+     - The enable takes the gates' copy and its registered copy, as the RTL
+       does, and the specification says so.
+     - ``reset_fft``
+   * - R21
+     - A twiddle write that is open when the ``clk`` domain enters reset can
+       reach the twiddle store while its transfer ends with ERROR, because its
+       acknowledge lasts one ``clk`` cycle.
+     - minor
+     - None in the design. The specification gives the outcome and asks for
+       the twiddle store to be written again after a ``clk`` reset.
+     - not covered by a test
+   * - R22
+     - The gates' copy is still one register whose loads are clock-gate
+       enables across the die, and the FFT's local copy was added for the
+       single reset net. Their reasons rest on figures measured before the
+       unit copies.
+     - minor
+     - None yet. The next global route of the top measures both; a copy whose
+       path then has margin can be dropped.
+     - run top-32 (global route)
 
 Review of the spine cut proposal
 --------------------------------

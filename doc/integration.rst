@@ -142,9 +142,11 @@ synchronously (specification, Clocks and resets).
 ============  ========  ============================================================
 reset         domain    effect when asserted alone
 ============  ========  ============================================================
-``rst_n``     ``clk``   From the third edge after it falls, every register of the
-                        domain returns to its reset value: tiles disabled with zero
-                        coefficients, trackers disabled with ``P`` and ``F`` zero,
+``rst_n``     ``clk``   From edge ``k + 3``, where ``k`` is the first edge that
+                        samples it low, every register of the top returns to its
+                        reset value, and the tiles' two edges later: tiles
+                        disabled with zero coefficients, trackers disabled with
+                        ``P`` and ``F`` zero,
                         the FFT idle, the ring pointer and ``COUNT`` at zero. The
                         SRAM contents are kept. Input samples are dropped while
                         the domain is in reset. ``dout_valid`` and ``dout_data``

@@ -675,11 +675,11 @@ Local density at the column stages
 
 Reset
    Every new register is an ungated top register with the synchronous reset,
-   so it is reset on edges ``k + 2`` to ``j + 3`` like the rest of the top, and
+   so it is reset on edges ``k + 3`` to ``j + 4`` like the rest of the top, and
    ``COUNT`` is 0 after the same edge as today. A token or word in the loop
-   is cleared, and no ring write happens after edge ``k + 2``, since the write
+   is cleared, and no ring write happens after edge ``k + 3``, since the write
    enable now comes from the column 3 word. The column outputs are zero from
-   the cycle after edge ``k + 2``, as the configuration spine's are today,
+   the cycle after edge ``k + 3``, as the configuration spine's are today,
    and the tiles still enter and leave reset two cycles later. A coefficient
    read whose word has not returned by the first reset edge is not performed
    and ends with ERROR through the reset status.

@@ -448,7 +448,11 @@ zero, input samples are dropped, and an AHB-Lite access to a ``clk``-domain
 address gets an ERROR response. After the reset, ``dout_valid`` and
 ``dout_data`` stay zero in ``COUNT`` 0 to 3 while the pipeline fills, so that
 group 0 leaves in ``COUNT`` 4. The contents of the SRAMs are kept. An SRAM
-write in the cycle that ends on the first reset edge still takes place. Every
+write in the cycle that ends on the first reset edge still takes place, and a
+running transform writes its data banks up to edge ``k + 4`` (Clock gating and
+scan). A twiddle write that is open when the domain enters reset can reach the
+twiddle store and still end with ERROR, so write the twiddle store again after
+a ``clk`` reset. Every
 register of the domain returns to its reset value: tiles disabled,
 coefficients zero, trackers disabled with ``P`` and ``F`` zero, the FFT idle,
 the ring pointer at zero and ``COUNT`` at zero.
@@ -460,7 +464,9 @@ five ``hclk`` cycles after the event, is a reset edge of the ``hclk`` domain.
 
 The crossing is a four-phase request and acknowledge. Its address, data and
 direction registers have no reset and load only while both request and
-acknowledge are low. The rules below keep each transfer whole when one side is
+acknowledge are low. The synchronizer stages of the crossing have no reset
+either, so after its reset each side sees the other's true request or
+acknowledge from its first edge out of reset. The rules below keep each transfer whole when one side is
 reset alone:
 
 * A request that is pending when ``hresetn`` is asserted stays set until its
@@ -538,9 +544,9 @@ no edge after the last reset edge.
 The FFT's registers behind its gate take a local copy, which registers the
 FFT's copy once more beside the butterfly, because the butterfly's registers
 missed setup by up to 54 ps through the top's reset tree (run top-19). The
-local copy is high on edges ``k + 4`` to ``j + 5``. The FFT's gate enable adds
-the gates' copy registered once more, so the gate is open on every edge of that
-window and on none after it. The FFT therefore enters and leaves reset one edge
+local copy is high on edges ``k + 4`` to ``j + 5``. The FFT's gate enable takes
+the gates' copy and the same copy registered once more, so the gate is open on
+edges ``k + 4`` to ``j + 5`` and on none after them. The FFT therefore enters and leaves reset one edge
 after the rest of the top.
 A transform that is running when the reset comes takes one more step on edge
 ``k + 3``, so its data-bank and twiddle reads and its data-bank writes can go
