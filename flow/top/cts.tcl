@@ -108,7 +108,7 @@ proc connect_through_repeaters {block pin net master} {
     set fraction [expr {double($i) / ($count + 1)}]
     set name gate_repeater_[incr ::repeater_index]
     set buffer [odb::dbInst_create $block $master $name]
-    set output [odb::dbNet_create $block $name]
+    set output [odb::dbNet_create $block ${name}_net]
     $output setSigType CLOCK
     [$buffer findITerm A] connect $input
     [$buffer findITerm Y] connect $output

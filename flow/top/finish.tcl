@@ -16,6 +16,20 @@ add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
 global_connect
 
+# Rename nets that share a name with an instance
+# Verilog keeps wires and instances in one namespace, so a netlist with such
+# a pair does not read back. Databases whose tree came from an older tree
+# stage have them on the clock-gate repeaters.
+set renamed 0
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[$block findInst $name] ne "NULL"} {
+    $net rename ${name}_net
+    incr renamed
+  }
+}
+puts "Final: $renamed nets renamed apart from instances"
+
 # Write the database, the DEF and the netlist
 write_stage $::env(HSC_OUT)
 set def [file join $out_dir final.def]
