@@ -42,7 +42,15 @@ top-29 (commit cf2f11a, with the AHB-Lite slave's registers fixed at their
 pins and the reset pins' bound corrected) reads -0.2 ps after the tree;
 its first global route read -747.1 ps before repair (top-28-resistance:
 -391.1 ps) with 735 overflows, and its repair had not ended when these
-figures were written. The locked limits now also hold each level's outline: the
+figures were written. Run top-30 finished top-29's global route at -121.1 ps. Run top-31 routed
+top-28-resistance's global route: 40 router markers remained after the repair
+stage, a second repair pass was running at this landing, and its sign-off is
+not yet run. Commit 3189ba8 gives each unit of the top its own registered
+copy of the reset (the domain's reset edges one later, bench 15 of 15 passing);
+rebuilt with it, run top-32 has no reset path among its worst at global route
+and reads -277.2 ps after repair, led by the register bus read data and
+tracker B, with the clock spread from the tree to global route now the main
+cause. The locked limits now also hold each level's outline: the
 tile meets its 7,913 um2, the top misses 84,800 um2 at 87,494 um2.
 
 ## Targets and measured results
