@@ -41,8 +41,7 @@ to -185.8 ps with +10.4 ps of hold at FF (run top-28-resistance). Run
 top-29 (commit cf2f11a, with the AHB-Lite slave's registers fixed at their
 pins and the reset pins' bound corrected) reads -0.2 ps after the tree;
 its first global route read -747.1 ps before repair (top-28-resistance:
--391.1 ps) with 735 overflows, and its repair had not ended when these
-figures were written. Run top-30 finished top-29's global route at -121.1 ps. Run top-31 routed
+-391.1 ps) with 735 overflows. Run top-30 finished top-29's global route at -121.1 ps. Run top-31 routed
 top-28-resistance's global route: 40 router markers remained after the repair
 stage, a second repair pass was running at this landing, and its sign-off is
 not yet run. Commit 3189ba8 gives each unit of the top its own registered
