@@ -140,76 +140,101 @@ proc remove_repeaters {repeaters} {
 set repeater_index 0
 set repeater_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
 set repeater_delay 30.0
-set gated {}
-foreach inst [$block getInsts] {
-  if {[string match ICG* [[$inst getMaster] getName]]} {
-    set registers [branch_registers [[$inst findITerm GCLK] getNet]]
-    dict set gated $inst $registers
-  }
-}
-set behind {}
-dict for {inst registers} $gated {
-  foreach name $registers {
-    dict set behind [plain_name $name] 1
-  }
-}
-set free_times {}
-dict for {pin corners} [dict get [::clock_arrival::latencies] clk] {
-  if {![dict exists $behind [plain_name [get_full_name [$pin instance]]]]} {
-    lappend free_times [expr {[dict get $corners slow] * 1e12}]
-  }
-}
-set free_mean [expr {[tcl::mathop::+ {*}$free_times] / [llength $free_times]}]
-puts [format "Clock gates: %d free-running registers, mean arrival %.1f ps" [llength $free_times] $free_mean]
-set taps {}
-foreach net [$block getNets] {
-  set driver [$net getFirstOutput]
-  if {[$net getSigType] ne "CLOCK" || $driver eq "NULL"} {
-    continue
-  }
-  if {[[[$driver getInst] getMaster] getName] in $clock_buffers && [on_free_clock $net $root]} {
-    lappend taps [list $net [clock_arrival_ps "[[$driver getInst] getName]/[[$driver getMTerm] getName]"]]
-  }
-}
-dict for {inst registers} $gated {
-  set error [expr {[mean_arrival $registers] - $free_mean}]
-  if {abs($error) <= 20.0} {
-    continue
-  }
-  set clock_pin [$inst findITerm CLK]
-  set branch [expr {[mean_arrival $registers] - [clock_arrival_ps "[$inst getName]/CLK"]}]
-  set target [expr {$free_mean - $branch}]
-  set ranked {}
-  foreach tap $taps {
-    lassign $tap net arrival
-    set count [repeater_count $block $net $clock_pin]
-    lappend ranked [list $net [expr {abs($arrival + $count * $repeater_delay - $target)}]]
-  }
-  set original [$clock_pin getNet]
-  set best $original
-  set best_error $error
-  foreach candidate [lrange [lsort -real -index 1 $ranked] 0 11] {
-    set net [lindex $candidate 0]
-    set repeaters [connect_through_repeaters $block $clock_pin $net $repeater_master]
-    retime_tree
-    set trial [expr {[mean_arrival $registers] - $free_mean}]
-    if {abs($trial) < abs($best_error)} {
-      set best $net
-      set best_error $trial
+
+# Mean arrival of the free-running registers at SS and FF, and the free tree's taps
+proc free_running {block root clock_buffers} {
+  set behind {}
+  foreach inst [$block getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      foreach name [branch_registers [[$inst findITerm GCLK] getNet]] {
+        dict set behind [plain_name $name] 1
+      }
     }
-    $clock_pin disconnect
-    remove_repeaters $repeaters
   }
-  if {$best eq $original} {
-    $clock_pin connect $original
-    set count 0
-  } else {
-    set count [llength [connect_through_repeaters $block $clock_pin $best $repeater_master]]
+  set slow_times {}
+  set fast_times {}
+  dict for {pin corners} [dict get [::clock_arrival::latencies] clk] {
+    if {![dict exists $behind [plain_name [get_full_name [$pin instance]]]]} {
+      lappend slow_times [expr {[dict get $corners slow] * 1e12}]
+      lappend fast_times [expr {[dict get $corners fast] * 1e12}]
+    }
   }
-  retime_tree
-  puts [format "Clock gates: %s retapped on %s through %d repeaters, registers %.1f ps off the mean, %.1f before" \
-    [$inst getName] [$best getName] $count $best_error $error]
+  set taps {}
+  foreach net [$block getNets] {
+    set driver [$net getFirstOutput]
+    if {[$net getSigType] ne "CLOCK" || $driver eq "NULL"} {
+      continue
+    }
+    set name [[$driver getInst] getName]
+    if {[regexp {^(tile_clock_buffer|sram_clock_buffer|gate_repeater)_} $name]} {
+      continue
+    }
+    if {[[[$driver getInst] getMaster] getName] in $clock_buffers && [on_free_clock $net $root]} {
+      lappend taps [list $net [clock_arrival_ps "[[$driver getInst] getName]/[[$driver getMTerm] getName]"]]
+    }
+  }
+  return [list [llength $slow_times] [expr {[tcl::mathop::+ {*}$slow_times] / [llength $slow_times]}] \
+    [expr {[tcl::mathop::+ {*}$fast_times] / [llength $fast_times]}] $taps]
 }
+
+# Retap each gate whose registers are more than 20 ps off the free-running mean
+proc retap_gates {block root clock_buffers} {
+  lassign [free_running $block $root $clock_buffers] count free_mean fast_mean taps
+  puts [format "Clock gates: %d free-running registers, mean arrival %.1f ps" $count $free_mean]
+  foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set registers [branch_registers [[$inst findITerm GCLK] getNet]]
+    set error [expr {[mean_arrival $registers] - $free_mean}]
+    if {abs($error) <= 20.0} {
+      continue
+    }
+    set clock_pin [$inst findITerm CLK]
+    set branch [expr {[mean_arrival $registers] - [clock_arrival_ps "[$inst getName]/CLK"]}]
+    set target [expr {$free_mean - $branch}]
+    set ranked {}
+    foreach tap $taps {
+      lassign $tap net arrival
+      set count [repeater_count $block $net $clock_pin]
+      lappend ranked [list $net [expr {abs($arrival + $count * $::repeater_delay - $target)}]]
+    }
+    set original [$clock_pin getNet]
+    set old_repeaters {}
+    set net $original
+    while {[string match gate_repeater_* [[[$net getFirstOutput] getInst] getName]]} {
+      set repeater [[$net getFirstOutput] getInst]
+      lappend old_repeaters $repeater
+      set net [[$repeater findITerm A] getNet]
+    }
+    set best $original
+    set best_error $error
+    foreach candidate [lrange [lsort -real -index 1 $ranked] 0 11] {
+      set net [lindex $candidate 0]
+      set repeaters [connect_through_repeaters $block $clock_pin $net $::repeater_master]
+      retime_tree
+      set trial [expr {[mean_arrival $registers] - $free_mean}]
+      if {abs($trial) < abs($best_error)} {
+        set best $net
+        set best_error $trial
+      }
+      $clock_pin disconnect
+      remove_repeaters $repeaters
+    }
+    if {$best eq $original} {
+      $clock_pin connect $original
+      set count 0
+    } else {
+      set count [llength [connect_through_repeaters $block $clock_pin $best $::repeater_master]]
+      remove_repeaters [lreverse $old_repeaters]
+    }
+    retime_tree
+    puts [format "Clock gates: %s retapped on %s through %d repeaters, registers %.1f ps off the mean, %.1f before" \
+      [$inst getName] [$best getName] $count $best_error $error]
+  }
+}
+retap_gates $block $root $clock_buffers
+lassign [free_running $block $root $clock_buffers] count free_mean fast_mean taps
 
 # Drive each SRAM's clock from a buffer beside its pin
 # Hung on the nearest leaf net, whose drivers stood 66 to 90 um away, the
@@ -265,16 +290,10 @@ proc tap_buffer {taps buffer sink target target_fast} {
   retime_tree
   return [list $best $best_error]
 }
-set fast_times {}
-dict for {pin corners} [dict get [::clock_arrival::latencies] clk] {
-  if {![dict exists $behind [plain_name [get_full_name [$pin instance]]]]} {
-    lappend fast_times [expr {[dict get $corners fast] * 1e12}]
-  }
-}
-set fast_mean [expr {[tcl::mathop::+ {*}$fast_times] / [llength $fast_times]}]
 set dbu [$block getDbUnitsPerMicron]
 set buffer_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
 set index 0
+set sram_buffers {}
 foreach entry $sram_clocks {
   lassign $entry pin original
   set sram [$pin getInst]
@@ -287,6 +306,7 @@ foreach entry $sram_clocks {
   $buffer setLocation [expr {[[$sram getBBox] xMin] - round(4.0 * $dbu)}] $pin_y
   $buffer setPlacementStatus PLACED
   lassign [tap_buffer $taps $buffer "[$sram getName]/clk" $free_mean $fast_mean] best best_error
+  lappend sram_buffers [list $buffer "[$sram getName]/clk"]
   puts [format "Clock tree: %s by %s on %s, at most %.1f ps off the mean at SS and FF" [$sram getName] \
     [$buffer getName] [$best getName] $best_error]
   incr index
@@ -300,6 +320,7 @@ foreach entry $sram_clocks {
 # Each tile keeps the arrival that the tree gave its pin, at SS and FF, now
 # from a buffer in the spine beside the pin.
 set tile_buffer_master [[ord::get_db] findMaster BUFx8_ASAP7_75t_L]
+set tile_buffers {}
 foreach inst [macros_of $block $tile_master] {
   set tile [$inst getName]
   set pin [$inst findITerm clk]
@@ -322,6 +343,7 @@ foreach inst [macros_of $block $tile_master] {
   $buffer setLocation $pin_x $buffer_y
   $buffer setPlacementStatus PLACED
   lassign [tap_buffer $taps $buffer $tile/clk $target $target_fast] best best_error
+  lappend tile_buffers [list $buffer $tile/clk [expr {$target - $free_mean}] [expr {$target_fast - $fast_mean}]]
   puts [format "Clock tree: %s by %s on %s, %.1f ps off its tree arrival at SS and FF" $tile \
     [$buffer getName] [$best getName] $best_error]
 }
@@ -335,6 +357,36 @@ retime_tree
 # saw none. In top-14's tree the longest leaf reached 73 um, under the
 # snapshot writer's gate.
 split_far_leaves $block $clock_buffers 40.0
+retime_tree
+
+# Realign the gates, tiles and SRAMs after the edits
+# The tile and SRAM buffers load the trunk of the register tree. On top-32's
+# tree the tile buffers made the free-running registers about 35 ps later and
+# the SRAM buffers 4 to 29 ps more, while the gated branches tapped ahead of
+# that trunk stayed put, and tracker B's two gated branches ended 105 ps apart. Each tile keeps the offset from the
+# free-running mean that the tree builder gave it, and each SRAM the mean.
+# The second pass takes up the loads that the first one moved.
+repair_clock_nets
+detailed_placement
+retime_tree
+for {set pass 1} {$pass <= 2} {incr pass} {
+  retap_gates $block $root $clock_buffers
+  lassign [free_running $block $root $clock_buffers] count free_mean fast_mean taps
+  puts [format "Clock tree: realignment pass %d, free-running mean %.1f ps at SS and %.1f ps at FF" \
+    $pass $free_mean $fast_mean]
+  foreach entry $tile_buffers {
+    lassign $entry buffer sink slow_offset fast_offset
+    lassign [tap_buffer $taps $buffer $sink [expr {$free_mean + $slow_offset}] [expr {$fast_mean + $fast_offset}]] \
+      best best_error
+    puts [format "Clock tree: %s on %s, %.1f ps off its offset from the mean" $sink [$best getName] $best_error]
+  }
+  foreach entry $sram_buffers {
+    lassign $entry buffer sink
+    lassign [tap_buffer $taps $buffer $sink $free_mean $fast_mean] best best_error
+    puts [format "Clock tree: %s on %s, at most %.1f ps off the mean at SS and FF" $sink [$best getName] $best_error]
+  }
+}
+detailed_placement
 retime_tree
 
 # Move port registers far off the port mean onto a neighbour's leaf
