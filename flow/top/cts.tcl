@@ -251,7 +251,7 @@ proc fast_arrival_ps {pin_name} {
   set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
   return [expr {[dict get $times clk fast] * 1e12}]
 }
-proc tap_buffer {taps buffer sink target target_fast} {
+proc tap_buffer {taps buffer sink target target_fast {candidates 8}} {
   lassign [[sta::sta_to_db_pin [get_pins $sink]] getAvgXY] found pin_x pin_y
   set buffer_input [$buffer findITerm A]
   set ranked {}
@@ -265,7 +265,7 @@ proc tap_buffer {taps buffer sink target target_fast} {
   }
   set best ""
   set best_error 1e30
-  foreach candidate [lrange [lsort -real -index 1 $ranked] 0 7] {
+  foreach candidate [lrange [lsort -real -index 1 $ranked] 0 [expr {$candidates - 1}]] {
     set net [lindex $candidate 0]
     if {[$buffer_input getNet] ne "NULL"} {
       $buffer_input disconnect
@@ -365,29 +365,29 @@ retime_tree
 # the SRAM buffers 4 to 29 ps more, while the gated branches tapped ahead of
 # that trunk stayed put, and tracker B's two gated branches ended 105 ps apart. Each tile keeps the offset from the
 # free-running mean that the tree builder gave it, and each SRAM the mean.
-# The second pass takes up the loads that the first one moved.
+# A buffer tries only its four nearest taps here, since each trial times the
+# whole top again (about 19 s).
 repair_clock_nets
 detailed_placement
 retime_tree
-for {set pass 1} {$pass <= 2} {incr pass} {
-  retap_gates $block $root $clock_buffers
-  lassign [free_running $block $root $clock_buffers] count free_mean fast_mean taps
-  puts [format "Clock tree: realignment pass %d, free-running mean %.1f ps at SS and %.1f ps at FF" \
-    $pass $free_mean $fast_mean]
-  foreach entry $tile_buffers {
-    lassign $entry buffer sink slow_offset fast_offset
-    lassign [tap_buffer $taps $buffer $sink [expr {$free_mean + $slow_offset}] [expr {$fast_mean + $fast_offset}]] \
-      best best_error
-    puts [format "Clock tree: %s on %s, %.1f ps off its offset from the mean" $sink [$best getName] $best_error]
-  }
-  foreach entry $sram_buffers {
-    lassign $entry buffer sink
-    lassign [tap_buffer $taps $buffer $sink $free_mean $fast_mean] best best_error
-    puts [format "Clock tree: %s on %s, at most %.1f ps off the mean at SS and FF" $sink [$best getName] $best_error]
-  }
+retap_gates $block $root $clock_buffers
+lassign [free_running $block $root $clock_buffers] count free_mean fast_mean taps
+puts [format "Clock tree: realignment, free-running mean %.1f ps at SS and %.1f ps at FF" $free_mean $fast_mean]
+foreach entry $tile_buffers {
+  lassign $entry buffer sink slow_offset fast_offset
+  lassign [tap_buffer $taps $buffer $sink [expr {$free_mean + $slow_offset}] [expr {$fast_mean + $fast_offset}] 4] \
+    best best_error
+  puts [format "Clock tree: %s on %s, %.1f ps off its offset from the mean" $sink [$best getName] $best_error]
+}
+foreach entry $sram_buffers {
+  lassign $entry buffer sink
+  lassign [tap_buffer $taps $buffer $sink $free_mean $fast_mean 4] best best_error
+  puts [format "Clock tree: %s on %s, at most %.1f ps off the mean at SS and FF" $sink [$best getName] $best_error]
 }
 detailed_placement
 retime_tree
+lassign [free_running $block $root $clock_buffers] count free_mean fast_mean taps
+puts [format "Clock tree: after realignment, free-running mean %.1f ps at SS and %.1f ps at FF" $free_mean $fast_mean]
 
 # Move port registers far off the port mean onto a neighbour's leaf
 # Sign-off holds every register on a port path within 44.4 ps of their mean
