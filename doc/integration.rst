@@ -172,7 +172,9 @@ I/O budgets
 The block takes the share of each path inside it, and leaves the rest of the
 period to the chip (``constraints/hsc_top_func.sdc``, bounds in
 ``signoff/hsc_top.limits.toml``). Every budget counts from the mean clock
-arrival at the block's registers.
+arrival at the block's registers. The registers at the ``clk`` ports are
+within 29.7 ps of their mean at SS, against a bound of 44.4 ps, and those at
+the ``hclk`` ports within 13.6 ps (top sign-off, run top-31).
 
 ==========================  =======  ==================  ==================
 ports                       clock    outside, max (ps)   outside, min (ps)
@@ -235,9 +237,9 @@ below do not apply.
 figure                 limit        measured     source
 =====================  ===========  ===========  ===================================
 static drop, tile      1.0%         within 1.0%  tile sign-off, run tile-06
-static drop, top VDD   2.0%         2.08%        top sign-off, run top-19 (open)
-static drop, top VSS   2.0%         1.72%        top sign-off, run top-19
-power of one copy      none         258.94 mW    top sign-off, run top-19
+static drop, top VDD   2.0%         1.62%        top sign-off, run top-31
+static drop, top VSS   2.0%         1.73%        top sign-off, run top-31
+power of one copy      none         260.31 mW    top sign-off, run top-31
                                                  (``runs/signoff.csv``)
 power of one tile      none         25.51 mW     tile sign-off, run tile-06
 =====================  ===========  ===========  ===================================
@@ -354,19 +356,18 @@ flat with the block's netlist and parasitics.
 Open items
 ----------
 
-The first five stand in ``signoff/pending`` and the README, for the top-19
-layout. The last three are described in this guide.
+Each item but the typical view and the top's views stands in
+``signoff/pending`` and the README. The top's figures are those of the top-31
+layout (main routing rounds, commit 57a41b7).
 
 ==============================  =============================================================
 item                            state
 ==============================  =============================================================
-setup at SS                     -116.1 ps on 103 endpoints inside the block (FFT butterfly,
-                                register bus read data, subtract and input registers)
-slew at SS                      12 pins over 320 ps, worst 408 ps
-port register clock skew        ``dout_valid`` register 47.2 ps from the mean at SS,
-                                against 44.4 ps, when it was not fixed beside its pin;
-                                fixed there now, not yet signed off
-static drop on VDD              2.08% against 2.0%
+setup at SS and TT              -238.2 ps at SS on 106 endpoints inside the block, 100 of
+                                them behind the reset's buffer tree, which the present RTL
+                                removes; -57.2 ps at TT, reset paths only
+slew                            8 pins over 320 ps at SS, worst 347 ps; one at TT and FF
+die area                        87,494 um2 against 84,800 um2
 top utilization                 50.3% against the 52% start (run top-06)
 typical view of the top         not written by ``make top-views``
 tile views against its layout   optimistic under sign-off conditions at every corner (see

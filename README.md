@@ -9,48 +9,28 @@ coefficient by LMS. A 1,024-point FFT with a peak search finds a new tone and
 seeds one of the two tone trackers. Firmware reaches the block over a 32-bit
 AHB-Lite port on a 400 MHz fabric clock.
 
-![Routed top level, run top-19](runs/top_route.png)
+![Routed top level, run top-31](runs/top_route.png)
 
 The design is **not signed off**. The tile is hardened to GDS, LEF and
 Liberty and its `signoff run` gives SIGNOFF PASS (run tile-06, rebuilt from
-synthesis on commits 93ea466 and f4e2e16 with the same figures). The top reaches GDS,
-netlist, SPEF, LEF and Liberty through make. Its last whole sign-off is that
-of run top-19 (commit d501443), pictured above, routed with no violation:
-SIGNOFF OPEN, with 25 checks passing (DRC, LVS, routing, equivalence,
-crossings, gate-level simulation, power and mutants among them) and four
-open, each with its row in `signoff/pending`: setup at SS (-116.1 ps, 103
-endpoints), 12 slew pins, one output register's clock skew (47.2 ps against
-44.4 ps) and static drop on VDD (2.08% against 2.0%). Since then the RTL has
-two changes after freeze with top-19's report as their reason (commits
-2b8875d and 93ea466), the power grid gives the spine's outer rails their
-via stacks (commit a7f2a5b), and run top-20 rebuilt the top to global route
-(-81.7 ps at SS on long unbuffered wires) and through its main routing
-rounds, which measured the gap between global route and routed timing. With
-the layer capacitance fitted to that extraction and the die margins closed
-to global route (runs top-21 to top-24), repair at global route leaves
-about -100 ps at SS, near the routed figure, so the remaining miss is the
-top's own timing across the spine rather than the estimate. Its worst paths were
-placement: the spur adder tree had drifted 200 um west of its columns, and it
-is now held along the spine as the architecture plans (run top-26, tree
--2.3 ps at SS, -205.0 ps after repair at global route). Run top-27
-(commit f4e2e16) rebuilt the top with every port register fixed beside its
-pin. Its global route looped on the clock tree's non-default rules until
-commit cf2f11a took them off before routing (run top-28, -320.4 ps after
-repair); resistance-aware layer assignment then brought the same database
-to -185.8 ps with +10.4 ps of hold at FF (run top-28-resistance). Run
-top-29 (commit cf2f11a, with the AHB-Lite slave's registers fixed at their
-pins and the reset pins' bound corrected) reads -0.2 ps after the tree;
-its first global route read -747.1 ps before repair (top-28-resistance:
--391.1 ps) with 735 overflows. Run top-30 finished top-29's global route at -121.1 ps. Run top-31 routed
-top-28-resistance's global route: 40 router markers remained after the repair
-stage, a second repair pass was running at this landing, and its sign-off is
-not yet run. Commit 3189ba8 gives each unit of the top its own registered
-copy of the reset (the domain's reset edges one later, bench 15 of 15 passing);
-rebuilt with it, run top-32 has no reset path among its worst at global route
-and reads -277.2 ps after repair, led by the register bus read data and
-tracker B, with the clock spread from the tree to global route now the main
-cause. The locked limits now also hold each level's outline: the
-tile meets its 7,913 um2, the top misses 84,800 um2 at 87,494 um2.
+synthesis on commits 93ea466 and f4e2e16 with the same figures). The top
+reaches GDS, netlist, SPEF, LEF and Liberty through make, but its detailed
+routing does not yet end clean, so `make signoff` stops at the top's routing
+repair stage: run top-31 (commit 57a41b7), pictured above, left 274 router
+markers after the main rounds and 40 after the repair stage, all in the
+spine's centre. Its main rounds, taken through the ECO, mesh and final
+stages, are the top's last whole sign-off: SIGNOFF FAIL, 20 checks passing.
+Routing, DRC and LVS fail on the router's markers (87 shorts). Setup misses
+by 238.2 ps at SS and 57.2 ps at TT, and 100 of the 106 endpoints that miss
+at SS lie behind the buffer tree of the synchronous reset, which the
+per-unit reset copies of commit 3189ba8 remove; the other six miss by up to
+67.9 ps. Eight pins break the slew limit. Hold passes at every corner
+(+10.6 ps at FF), every port register is within 29.7 ps of the mean clock
+arrival (bound 44.4 ps), and static drop is 1.62% on VDD and 1.73% on VSS
+(bound 2.0%). The die is 87,494 um2 against the locked 84,800 um2. The RTL
+of the reset copies has been rebuilt to global route (run top-32, -277.2 ps
+after repair on the fitted estimate, led by the register bus read data and
+tracker B) but not yet routed.
 
 ## Targets and measured results
 
@@ -66,25 +46,25 @@ specification's uncertainty, on extracted parasitics after routing.
 | LMS loop | at most 16 cycles | 12 | bench `workload` |
 | capture, transform and search | at most 7,000 cycles | 5,836 (to `irq`) | bench `workload` |
 | output bit-exact with the model | every cycle of every run | 15 of 15 bench runs on the RTL of commit 93ea466, 12 of 12 in sign-off on the tile's netlists (gatesim) | `tests/bench/run.sh`, tile sign-off |
-| coverage | 90% of lines and branches | top 99.4% and 98.9%, tile 100% and 96.9% | sign-off, commit ede1dc5 |
-| mutants caught | 85% of 30, 70% of 20 in control | top 28 of 30 and 18 of 20, tile 28 of 30 and 20 of 20 | sign-off, commit 2fa3f72 |
+| coverage | 90% of lines and branches | top 99.4% and 99.0%, tile 100% and 96.9% | sign-off, run top-31 (commit 57a41b7) and commit ede1dc5 |
+| mutants caught | 85% of 30, 70% of 20 in control | top 28 of 30 and 19 of 20, tile 28 of 30 and 20 of 20 | sign-off, runs top-31 (commit 57a41b7) and tile-06 (commit 2fa3f72) |
 | tile cells (estimate) | about 27,000 | 36,453 synthesized, 40,270 placed | tile sign-off, run tile-05 |
 | top's own cells (estimate) | about 19,000 | 33,286 synthesized, 33,417 with the feeders kept apart | runs top-11, top-13 |
 | tile utilization at start | 58% | 57.7% | run tile-05 |
 | top utilization at start | 52% | 50.4% | runs top-06, top-20 |
 | top aspect ratio | about 2 to 1 | 430.9 x 203.0 um, 2.12 to 1 | run top-06 |
 | tile outline (locked goal) | at most 7,913 um2 | 7,912.9 um2 | tile sign-off, run tile-06 rebuilt |
-| top outline (locked goal) | at most 84,800 um2 | 87,494 um2, open | run top-19 |
+| top outline (locked goal) | at most 84,800 um2 | 87,494 um2, open | top sign-off, run top-31 |
 | tile setup at SS, 888.89 ps | slack at least 0 | +7.4 ps after a two-cell threshold-swap ECO (-0.7 ps before it) | tile sign-off, run tile-06 |
 | tile hold at SS and FF | slack at least 0 | +11.6 ps | tile sign-off, run tile-06 |
-| top setup and hold | slack at least 0 | -116.1 ps setup at SS (103 of 9,456 endpoints: FFT butterfly, register bus read data, subtract and input registers), +6.6 ps hold at FF; flat with the tiles -116.1 ps setup and +5.3 ps hold at FF. Since the RTL changes, global route repair reads -185.8 ps at SS and +10.4 ps hold at FF on the fitted estimate (top-28-resistance, not routed) | top sign-off and flat timing, run top-19 (commit d501443); global route stage, run top-28-resistance |
-| top register clock spread | port registers within 44 ps of the mean, clock pin slew at most 60 ps at TT | `dout_valid` register 47.2 ps from the mean at SS (1 of 126), TT and FF pass; clock pin slew 30.9 ps at TT (top-19). With the register fixed beside its pin, every port register within 15.2 ps (top-27) and 21.7 ps (top-29) of the mean at SS after the tree, on the placement estimate; spread over 66.9 ps at global route (top-28-resistance); not signed off | top sign-off, run top-19; tree and global route stages, runs top-27 to top-29 |
+| top setup and hold | slack at least 0 | -238.2 ps setup at SS and -57.2 ps at TT, +10.6 ps hold at FF; 100 of the 106 endpoints missing at SS lie behind the reset's buffer tree, which the RTL of commit 3189ba8 removes, and the other six miss by up to 67.9 ps (register bus read data, snapshot writer, east feeder into tiles 7 and 3). With the reset copies, -277.2 ps after repair at global route on the fitted estimate (top-32, not routed) | top sign-off, run top-31 (commit 57a41b7, main routing rounds); global route stage, run top-32 |
+| top register clock spread | port registers within 44 ps of the mean, clock pin slew at most 60 ps at TT | every port register within 29.7 ps of the mean at SS (125 on `clk`), 28.1 ps at TT and 27.2 ps at FF; clock pin slew 49.5 ps at TT | top sign-off, run top-31 |
 | tile routing | no violation | 0 markers, 0 overflow | tile sign-off, run tile-05 |
-| top routing | no violation | 0 markers, 0 overflow, DRC and LVS pass | top sign-off, runs top-13 and top-19 |
+| top routing | no violation | 274 router markers after the main rounds and 40 after the repair stage (top-31); DRC and LVS fail on them at sign-off (87 shorts). Clean with DRC and LVS passing on the RTL of commit d501443 (top-19) | routing stages and top sign-off, runs top-19 and top-31 |
 | SLVT share | at most 28% | tile 20.2%, top's own 8.5%, whole block 18.6% | SLVT share script, runs tile-06, top-19 |
 | bit-slice registers on their sites | within one row, in bit order | 1,252 of 1,252 on the routed tile | run tile-05 |
-| static IR drop | 1.0% tile, 2.0% top | tile within 1.0%; top 2.08% on VDD and 1.72% on VSS with bumps every 50 um and the mesh stage | sign-off of each level, run top-19 |
-| sign-off | SIGNOFF PASS at both levels | tile **SIGNOFF PASS** (28 checks, tile-06, run again from the checkout of commit d501443 with the same figures); top **SIGNOFF OPEN** on top-19: 25 checks pass, DRC, LVS and routing among them, open on setup, slew, one port register's skew and VDD drop | sign-off runs, figures in `runs/signoff.csv` |
+| static IR drop | 1.0% tile, 2.0% top | tile within 1.0%; top 1.62% on VDD and 1.73% on VSS with bumps every 50 um and the mesh stage | sign-off of each level, runs tile-06 and top-31 |
+| sign-off | SIGNOFF PASS at both levels | tile **SIGNOFF PASS** (28 checks, tile-06, run again from the checkout of commit d501443 with the same figures); top **SIGNOFF FAIL** on top-31's main routing rounds: 20 checks pass, and routing, DRC and LVS (router markers), setup, slew, the die area and the recorded figures fail or stay open | sign-off runs, figures in `runs/signoff.csv` |
 
 ## Closed and open
 
@@ -106,56 +86,34 @@ seen to fail once on a broken input; `make signoff`; CI with coverage.
 
 Open, each listed in `signoff/pending`:
 
-* The top does not close. Run top-19's `signoff run` fails on setup at SS
-  (-116.1 ps, 103 endpoints), where global route read -4.8 ps on the same
-  paths. Its two worst groups, the register bus's read data and the FFT
-  butterfly behind the reset's buffer tree, are removed in the RTL since
-  (commits 2b8875d and 93ea466). The rebuilt top-20 read -81.7 ps at global
-  route on long unbuffered wires (267 um to `scan_out[4]`, 113 um in a
-  tracker); a 100 um wire bound filled the spine with repeaters and made
-  global route far worse (-1,117.6 ps before repair), so it was withdrawn.
-  Top-20's main routing rounds, extracted, read -138.6 ps: the data paths
-  that cross the spine are 50 to 143 ps slower than at global route,
-  because the spine's M4 and M6 buses carry 16% and 33% more capacitance
-  per um than the platform's values, as a fit to the extraction shows. The
-  top's stages estimate with the fitted values (commit 6c90b8a). With
-  them and the die margins closed to global route (the outer gcells had
-  sent 44 spine nets around the tiles), repair at global route reaches
-  -101.2 ps (run top-24, worst in the spur adder tree's half sums and the
-  trackers' loop arithmetic), and the stage does not yet end cleanly:
-  repair in the crowded spine is slow and leaves a few wire buffers that
-  the legalizer cannot place (DPL-0036). Threshold swaps on the routed
-  database recovered 52 ps (top-19), and a resizing ECO on the routed
-  database now works on the tile (run tile-07, +7.4 to +16.7 ps, no
-  marker); it is an optional top stage (`make top-resize`), not yet run
-  on the top.
-  Twelve pins at SS and one at TT were over the
-  320 ps slew limit (worst 408 ps), and the `dout_valid` register's clock
-  arrived 47.2 ps after the port registers' mean at SS, against 44.4 ps,
-  because the floorplan had not fixed it beside its pin. It is fixed there
-  from commit f4e2e16, and the floorplan check holds every port register at
-  its pin; run top-27's tree puts each within 15.2 ps of the mean at SS and
-  top-29's within 21.7 ps, but the clock spreads again at global route
-  (66.9 ps for the port registers in top-28-resistance, on the fitted
-  capacitance, which routed clock nets have not shown), and no new layout is
-  routed or signed off. Flat timing
-  with the tiles agrees on setup and passes hold (+5.3 ps at FF).
-* At global route the whole clock tree is slower and wider than the tree
-  stage built it: the mean arrival rose from 552 to 672 ps at SS and the
-  trackers' spread from 48.3 to 144.6 ps (run top-28). The tree stage
-  estimates every clock wire on M6 with the platform's capacitance, while
-  global route takes M4 and M5 for most clock wire and the fitted values;
-  about half of the added latency is that capacitance, the rest comes with
-  the routes. Holding the clock to M6 and M7 at global route crowded those
-  layers and did not narrow the spread. Global route also takes the tree's
-  double-spacing rules off its 35 root and gate nets (commit cf2f11a), since
-  the router otherwise loops on them; the routed clock then has no
-  non-default rule.
-* Static drop on VDD was 2.08% beside the SRAM column at the spine's north
-  edge, and 1.72% on VSS (run top-19). The SRAM grid's 1.08 um halo had
-  stopped the M5 straps short of the outermost rails there, which had 7 and
-  10 via stacks; with a halo of three rows they have 21, like the rails
-  around them (commit a7f2a5b). The drop has not been measured since.
+* The top does not close setup. On top-31's routed main rounds, sign-off
+  finds -238.2 ps at SS and -57.2 ps at TT. The synchronous reset's buffer
+  tree accounts for 100 of the 106 endpoints that miss at SS and for every
+  one at TT, and the per-unit reset copies of commit 3189ba8 remove those
+  paths (no reset path among the 150 worst of top-32 at global route). The
+  other six are the register bus read data (-67.9 ps), the snapshot
+  writer's entry (-65.6 ps) and the east feeder's phase into tiles 7 and 3
+  (-61.3 ps). With the reset copies the top has been built only to global
+  route, where repair on the fitted estimate leaves -277.2 ps (top-32), led
+  by the register bus read data and by tracker B, whose two gated clock
+  branches the tree stage left 105 ps apart. The global route estimate is
+  not a close guide here: the snapshot writer's path read -152.6 ps there
+  and -65.6 ps routed (top-28-resistance and top-31). Eight pins at SS and
+  one at TT and FF are over the 320 ps slew limit (worst 347 ps). Flat
+  timing with the tiles was last run on top-19.
+* The top's detailed routing does not end clean. Top-31 left 274 markers
+  after the main rounds and 40 after the repair stage, all in the spine's
+  centre (x = 199 to 253 um), so `make signoff` stops at that stage. Top-19
+  routed clean on the RTL of commit d501443.
+* The clock is later and wider at global route than the tree stage built
+  it, and the routed clock lies between the two. For top-27's tree, routed
+  as top-31, the registers' mean arrival at SS is 552 ps after the tree,
+  669 ps at global route and 641 ps extracted, and the trackers' spread
+  48, 120 and 97 ps. The tree stage estimates clock wire on M6 with the
+  platform's capacitance, while the router puts most of it on M4 and M5.
+  Global route takes the tree's double-spacing rules off its 35 root and
+  gate nets (commit cf2f11a), since the router otherwise loops on them, so
+  the routed clock has no non-default rule.
 * The tile's Liberty views, written by OpenSTA's `write_timing_model`, leave
   out the 5% derates and take the minimum clock-to-output from the maximum
   table, so `make views-check` finds them optimistic at sign-off conditions
@@ -182,12 +140,20 @@ Open, each listed in `signoff/pending`:
   resets of the tile's `phase_product.low_sum_q` (24) and
   `lms.step_valid_q` (29) are overwritten with zero or idle values before
   the tile's reset of at least three cycles ends. Bit 6 of the residual
-  lane select's shift (22) is a real fault: it moves the index out of range,
+  lane select's shift (23) is a real fault: it moves the index out of range,
   which is unknown in four-state simulation and in synthesis, but the
   two-state simulator that the mutant check uses keeps only the six index
   bits that a 64-bit vector needs, so it computes the original values and no
   test in this testbench can show it. The four-state reset simulation shows
   it (`dout_data` unknown from cycle 588), as a case of its self-test.
+* Two testbench bounds are not those of the specification. After a `clk`
+  reset shorter than 16 cycles, the specification accepts `clk`-domain
+  access again within seven `hclk` and four `clk` cycles of the last reset
+  edge, and the `reset_pulse` and `reset_first` runs expect it within seven
+  `hclk` and two `clk` cycles, so they are stricter than the specification.
+  The `reset_pulse` run also fails a transfer open at a one-cycle reset that
+  takes more than 12 wait states, a number that the specification does not
+  state.
 * Cell counts are above the estimates. The tile is 36,453 cells at the
   smallest accepted table depth, because the multipliers, the 1,008-bit delay
   line that aligns sine and cosine with the residual, and the synchronous
