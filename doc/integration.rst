@@ -240,7 +240,6 @@ static drop, tile      1.0%         within 1.0%  tile sign-off, run tile-06
 static drop, top VDD   2.0%         1.62%        top sign-off, run top-31
 static drop, top VSS   2.0%         1.73%        top sign-off, run top-31
 power of one copy      none         260.31 mW    top sign-off, run top-31
-                                                 (``runs/signoff.csv``)
 power of one tile      none         25.51 mW     tile sign-off, run tile-06
 =====================  ===========  ===========  ===================================
 

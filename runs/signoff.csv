@@ -19,16 +19,16 @@ hsc_top,bench_fft_cycles,5836
 hsc_top,bench_latency_cycles,4
 hsc_top,bench_lms_loop_cycles,12
 hsc_top,bench_samples_per_cycle,4
-hsc_top,cell_area_um2,6085.4
+hsc_top,cell_area_um2,6293.91
 hsc_top,core_area_um2,85869
 hsc_top,die_area_um2,87494
 hsc_top,excepted_endpoints,348
 hsc_top,exceptions,38
-hsc_top,hold_slack_ns,0.006555
+hsc_top,hold_slack_ns,0.010635
 hsc_top,max_delays_ns,13.3889
 hsc_top,period_ns,0.88889
 hsc_top,power_mw,258.94
-hsc_top,setup_slack_ns,-0.116129
+hsc_top,setup_slack_ns,-0.238175
 hsc_top,synth_cells,33721
 hsc_top,timed_endpoints,19130
-hsc_top,wire_length_um,535404
+hsc_top,wire_length_um,594383
