@@ -100,7 +100,12 @@ Open, each listed in `signoff/pending`:
   not a close guide here: the snapshot writer's path read -152.6 ps there
   and -65.6 ps routed (top-28-resistance and top-31). Eight pins at SS and
   one at TT and FF are over the 320 ps slew limit (worst 347 ps). Flat
-  timing with the tiles was last run on top-19.
+  timing with the tiles reads -245.3 ps at SS on the east feeder's phase
+  into tile 7, whose one inverter drives four tiles over 107 fF (728 ps of
+  wire), where sign-off with the tile views reads -61.3 ps on that path. Its
+  only hold misses are on the `adc_*` inputs (-36.9 ps at SS, -17.8 ps at
+  FF), because it counts their budget from the mean arrival over the tiles'
+  registers as well (run top-31).
 * The top's detailed routing does not end clean. Top-31 left 274 markers
   after the main rounds and 40 after the repair stage, all in the spine's
   centre (x = 199 to 253 um), so `make signoff` stops at that stage. Top-19
