@@ -359,18 +359,20 @@ retime_tree
 split_far_leaves $block $clock_buffers 40.0
 retime_tree
 
-# Realign the gates, tiles and SRAMs after the edits
+# Realign the tiles, gates and SRAMs after the edits
 # The tile and SRAM buffers load the trunk of the register tree. On top-32's
 # tree the tile buffers made the free-running registers about 35 ps later and
 # the SRAM buffers 4 to 29 ps more, while the gated branches tapped ahead of
-# that trunk stayed put, and tracker B's two gated branches ended 105 ps apart. Each tile keeps the offset from the
-# free-running mean that the tree builder gave it, and each SRAM the mean.
+# that trunk stayed put, and tracker B's two gated branches ended 105 ps apart.
+# Each tile keeps the offset from the free-running mean that the tree builder
+# gave it, and each SRAM the mean. The tiles go first, because moving their
+# buffers changes the trunk's load most: retapped after the gates, they moved
+# the mean by 39 ps and left three gated branches 45 to 60 ps late (top-33).
 # A buffer tries only its four nearest taps here, since each trial times the
 # whole top again (about 19 s).
 repair_clock_nets
 detailed_placement
 retime_tree
-retap_gates $block $root $clock_buffers
 lassign [free_running $block $root $clock_buffers] count free_mean fast_mean taps
 puts [format "Clock tree: realignment, free-running mean %.1f ps at SS and %.1f ps at FF" $free_mean $fast_mean]
 foreach entry $tile_buffers {
@@ -379,6 +381,10 @@ foreach entry $tile_buffers {
     best best_error
   puts [format "Clock tree: %s on %s, %.1f ps off its offset from the mean" $sink [$best getName] $best_error]
 }
+detailed_placement
+retime_tree
+retap_gates $block $root $clock_buffers
+lassign [free_running $block $root $clock_buffers] count free_mean fast_mean taps
 foreach entry $sram_buffers {
   lassign $entry buffer sink
   lassign [tap_buffer $taps $buffer $sink $free_mean $fast_mean 4] best best_error
