@@ -28,9 +28,13 @@ per-unit reset copies of commit 3189ba8 remove; the other six miss by up to
 (+10.6 ps at FF), every port register is within 29.7 ps of the mean clock
 arrival (bound 44.4 ps), and static drop is 1.62% on VDD and 1.73% on VSS
 (bound 2.0%). The die is 87,494 um2 against the locked 84,800 um2. The RTL
-of the reset copies has been rebuilt to global route (run top-32, -277.2 ps
-after repair on the fitted estimate, led by the register bus read data and
-tracker B) but not yet routed.
+of the reset copies has been routed through its main rounds (run top-32, 58
+markers, not signed off): the flow's extracted report reads -294.9 ps at SS
+and -10.9 ps of hold at FF, led by the register bus read data, tracker B's
+partial sums and the staged frequency words. The tree stage now realigns
+the gated branches, tiles and SRAMs after its own edits, which takes the
+trackers' clock spread after the tree from 122.1 to 37.8 ps (run top-34,
+global route not finished).
 
 ## Targets and measured results
 
@@ -57,7 +61,7 @@ specification's uncertainty, on extracted parasitics after routing.
 | top outline (locked goal) | at most 84,800 um2 | 87,494 um2, open | top sign-off, run top-31 |
 | tile setup at SS, 888.89 ps | slack at least 0 | +7.4 ps after a two-cell threshold-swap ECO (-0.7 ps before it) | tile sign-off, run tile-06 |
 | tile hold at SS and FF | slack at least 0 | +11.6 ps | tile sign-off, run tile-06 |
-| top setup and hold | slack at least 0 | -238.2 ps setup at SS and -57.2 ps at TT, +10.6 ps hold at FF; 100 of the 106 endpoints missing at SS lie behind the reset's buffer tree, which the RTL of commit 3189ba8 removes, and the other six miss by up to 67.9 ps (register bus read data, snapshot writer, east feeder into tiles 7 and 3). With the reset copies, -277.2 ps after repair at global route on the fitted estimate (top-32, not routed) | top sign-off, run top-31 (commit 57a41b7, main routing rounds); global route stage, run top-32 |
+| top setup and hold | slack at least 0 | -238.2 ps setup at SS and -57.2 ps at TT, +10.6 ps hold at FF; 100 of the 106 endpoints missing at SS lie behind the reset's buffer tree, which the RTL of commit 3189ba8 removes, and the other six miss by up to 67.9 ps (register bus read data, snapshot writer, east feeder into tiles 7 and 3). With the reset copies, -294.9 ps at SS and -10.9 ps hold at FF on the routed main rounds, extracted in the flow's report (top-32, not signed off) | top sign-off, run top-31 (commit 57a41b7, main routing rounds); final stage, run top-32 |
 | top register clock spread | port registers within 44 ps of the mean, clock pin slew at most 60 ps at TT | every port register within 29.7 ps of the mean at SS (125 on `clk`), 28.1 ps at TT and 27.2 ps at FF; clock pin slew 49.5 ps at TT | top sign-off, run top-31 |
 | tile routing | no violation | 0 markers, 0 overflow | tile sign-off, run tile-05 |
 | top routing | no violation | 274 router markers after the main rounds and 40 after the repair stage (top-31); DRC and LVS fail on them at sign-off (87 shorts). Clean with DRC and LVS passing on the RTL of commit d501443 (top-19) | routing stages and top sign-off, runs top-19 and top-31 |
@@ -93,12 +97,14 @@ Open, each listed in `signoff/pending`:
   paths (no reset path among the 150 worst of top-32 at global route). The
   other six are the register bus read data (-67.9 ps), the snapshot
   writer's entry (-65.6 ps) and the east feeder's phase into tiles 7 and 3
-  (-61.3 ps). With the reset copies the top has been built only to global
-  route, where repair on the fitted estimate leaves -277.2 ps (top-32), led
-  by the register bus read data and by tracker B, whose two gated clock
-  branches the tree stage left 105 ps apart. The global route estimate is
-  not a close guide here: the snapshot writer's path read -152.6 ps there
-  and -65.6 ps routed (top-28-resistance and top-31). Eight pins at SS and
+  (-61.3 ps). With the reset copies, the routed main rounds of top-32 read
+  -294.9 ps at SS in the flow's extracted report (global route: -277.2 ps).
+  The register bus's read data and its write decode into the staged
+  frequency words cross the spine in one cycle and lead at -294.9 and
+  -180.4 ps, and tracker B's partial sums (-189.6 ps) are captured by a
+  gated branch that the tree stage left 105 ps ahead of the other; the tree
+  stage realigns that branch from commit 11479db (top-34). Hold misses by
+  10.9 ps at FF into tile 7's step inputs. Eight pins at SS and
   one at TT and FF are over the 320 ps slew limit (worst 347 ps). Flat
   timing with the tiles reads -245.3 ps at SS on the east feeder's phase
   into tile 7, whose one inverter drives four tiles over 107 fF (728 ps of
