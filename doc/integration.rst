@@ -172,9 +172,11 @@ I/O budgets
 The block takes the share of each path inside it, and leaves the rest of the
 period to the chip (``constraints/hsc_top_func.sdc``, bounds in
 ``signoff/hsc_top.limits.toml``). Every budget counts from the mean clock
-arrival at the block's registers. The registers at the ``clk`` ports are
-within 29.7 ps of their mean at SS, against a bound of 44.4 ps, and those at
-the ``hclk`` ports within 13.6 ps (top sign-off, run top-31).
+arrival at the block's registers. On the present layout the registers at
+the ``clk`` ports spread 66.3 ps from their mean at SS, against a bound of
+44.4 ps, and the ``irq`` register 224.1 ps from the ``hclk`` mean, against
+125 ps (run top-32, open), so allow for that spread in your budgets until it
+is closed.
 
 ==========================  =======  ==================  ==================
 ports                       clock    outside, max (ps)   outside, min (ps)
@@ -356,16 +358,23 @@ Open items
 ----------
 
 Each item but the typical view and the top's views stands in
-``signoff/pending`` and the README. The top's figures are those of the top-31
-layout (main routing rounds, commit 57a41b7).
+``signoff/pending`` and the README. Timing and clock figures are those of
+the present RTL's routed main rounds (run top-32, timing checks only), the
+rest those of the last whole sign-off (run top-31, older RTL).
 
 ==============================  =============================================================
 item                            state
 ==============================  =============================================================
-setup at SS and TT              -238.2 ps at SS on 106 endpoints inside the block, 100 of
-                                them behind the reset's buffer tree, which the present RTL
-                                removes; -57.2 ps at TT, reset paths only
-slew                            8 pins over 320 ps at SS, worst 347 ps; one at TT and FF
+setup                           -294.9 ps at SS on 111 endpoints inside the block (register
+                                bus read data, tracker B, staged frequency words), -112.9 ps
+                                at TT, -11.2 ps at FF
+hold                            -9.0 ps at SS on two ``adc_*`` input registers, -10.9 ps at FF
+                                into tile 7's step inputs
+slew                            4 pins over 320 ps at SS, worst 609 ps at tile 7's clock
+                                buffer input
+port register clock skew        ``clk`` port registers 66.3 ps from their mean at SS, the
+                                ``irq`` register 224.1 ps from the ``hclk`` mean, its clock
+                                pin slew 88.1 ps at TT
 die area                        87,494 um2 against 84,800 um2
 top utilization                 50.3% against the 52% start (run top-06)
 typical view of the top         not written by ``make top-views``

@@ -29,9 +29,12 @@ per-unit reset copies of commit 3189ba8 remove; the other six miss by up to
 arrival (bound 44.4 ps), and static drop is 1.62% on VDD and 1.73% on VSS
 (bound 2.0%). The die is 87,494 um2 against the locked 84,800 um2. The RTL
 of the reset copies has been routed through its main rounds (run top-32, 58
-markers, not signed off): the flow's extracted report reads -294.9 ps at SS
-and -10.9 ps of hold at FF, led by the register bus read data, tracker B's
-partial sums and the staged frequency words. The tree stage now realigns
+markers), and its timing checks alone were signed off: setup misses by
+294.9 ps at SS, led by the register bus read data, tracker B's partial sums
+and the staged frequency words, hold by 10.9 ps at FF and 9.0 ps at SS,
+and the port registers' clock by 66.3 ps on `clk` (output registers late
+against the input registers) and 224.1 ps on `hclk` (the `irq` register,
+fixed at its east pin, far from the rest of its domain). The tree stage now realigns
 the gated branches, tiles and SRAMs after its own edits, which takes the
 trackers' clock spread after the tree from 122.1 to 37.8 ps (run top-34,
 global route not finished).
@@ -62,7 +65,7 @@ specification's uncertainty, on extracted parasitics after routing.
 | tile setup at SS, 888.89 ps | slack at least 0 | +7.4 ps after a two-cell threshold-swap ECO (-0.7 ps before it) | tile sign-off, run tile-06 |
 | tile hold at SS and FF | slack at least 0 | +11.6 ps | tile sign-off, run tile-06 |
 | top setup and hold | slack at least 0 | -238.2 ps setup at SS and -57.2 ps at TT, +10.6 ps hold at FF; 100 of the 106 endpoints missing at SS lie behind the reset's buffer tree, which the RTL of commit 3189ba8 removes, and the other six miss by up to 67.9 ps (register bus read data, snapshot writer, east feeder into tiles 7 and 3). With the reset copies, -294.9 ps at SS and -10.9 ps hold at FF on the routed main rounds, extracted in the flow's report (top-32, not signed off) | top sign-off, run top-31 (commit 57a41b7, main routing rounds); final stage, run top-32 |
-| top register clock spread | port registers within 44 ps of the mean, clock pin slew at most 60 ps at TT | every port register within 29.7 ps of the mean at SS (125 on `clk`), 28.1 ps at TT and 27.2 ps at FF; clock pin slew 49.5 ps at TT | top sign-off, run top-31 |
+| top register clock spread | port registers within 44 ps of the mean, clock pin slew at most 60 ps at TT | present RTL: `clk` port registers 66.3 ps from the mean at SS (68 of 125 over) and 47.6 ps at TT, the `hclk` `irq` register 224.1 ps, its clock pin slew 88.1 ps at TT (top-32). Older RTL and floorplan: every port register within 29.7 ps at SS, clock pin slew 49.5 ps at TT (top-31) | top sign-off, runs top-31 (whole) and top-32 (slack, clocks and electrical only) |
 | tile routing | no violation | 0 markers, 0 overflow | tile sign-off, run tile-05 |
 | top routing | no violation | 274 router markers after the main rounds and 40 after the repair stage (top-31); DRC and LVS fail on them at sign-off (87 shorts). Clean with DRC and LVS passing on the RTL of commit d501443 (top-19) | routing stages and top sign-off, runs top-19 and top-31 |
 | SLVT share | at most 28% | tile 20.2%, top's own 8.5%, whole block 18.6% | SLVT share script, runs tile-06, top-19 |
@@ -104,7 +107,9 @@ Open, each listed in `signoff/pending`:
   -180.4 ps, and tracker B's partial sums (-189.6 ps) are captured by a
   gated branch that the tree stage left 105 ps ahead of the other; the tree
   stage realigns that branch from commit 11479db (top-34). Hold misses by
-  10.9 ps at FF into tile 7's step inputs. Eight pins at SS and
+  10.9 ps at FF into tile 7's step inputs and by 9.0 ps at SS on two
+  `adc_*` input registers, and four pins break the slew limit, the worst
+  tile 7's clock buffer input at 609 ps (top-32, timing checks of sign-off). Eight pins at SS and
   one at TT and FF are over the 320 ps slew limit (worst 347 ps). Flat
   timing with the tiles reads -245.3 ps at SS on the east feeder's phase
   into tile 7, whose one inverter drives four tiles over 107 fF (728 ps of
