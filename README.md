@@ -29,7 +29,7 @@ per-unit reset copies of commit 3189ba8 remove; the other six miss by up to
 arrival (bound 44.4 ps), and static drop is 1.62% on VDD and 1.73% on VSS
 (bound 2.0%). The die is 87,494 um2 against the locked 84,800 um2. The RTL
 of the reset copies has been routed through its main rounds (run top-32, 58
-markers), and its timing checks alone were signed off: setup misses by
+markers), and only sign-off's timing checks were run on it: setup misses by
 294.9 ps at SS, led by the register bus read data, tracker B's partial sums
 and the staged frequency words, hold by 10.9 ps at FF and 9.0 ps at SS,
 and the port registers' clock by 66.3 ps on `clk` (output registers late
