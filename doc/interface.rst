@@ -96,11 +96,12 @@ An ERROR takes the two cycles that AHB-Lite requires. A transfer to a
 handshake. The number of wait states is not fixed, and the testbench must not
 depend on it.
 
-The ``clk`` side performs a register access in the cycle after it takes the
-request. A write takes effect on the edge at the end of that cycle, and a read
-returns the register as it stands in that cycle, so a read of ``COUNT`` returns
-the ``COUNT`` of that cycle. The read word is registered beside the register
-file, and the acknowledge rises one edge later. Twiddle and ring accesses are
+The ``clk`` side decodes the address in the cycle after it takes the request
+and performs a register access in the cycle after that. A write takes effect on
+the edge at the end of the access cycle, and a read returns the register as it
+stands in that cycle, so a read of ``COUNT`` returns the ``COUNT`` of that
+cycle. The read word is registered beside its source, and the acknowledge rises
+one edge later. Twiddle and ring accesses are also decoded first, and are
 performed once their SRAM port is granted.
 
 Register map

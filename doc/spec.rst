@@ -202,7 +202,7 @@ Cycles are given for the spur of group ``n`` and for the residual of group
 cycle       event
 ==========  =======================================================
 n-12        tracker phase register ``P``, ``F`` for group ``n``
-n-11        feeder register in each half of the spine
+n-11        feeder register in each tile column of the spine
 n-10        tile input register (T0), tone and order latched
 n-9 .. n-6  lane phases, order product, table read, sign
 n-5         sine and cosine register; coefficient register read

@@ -34,12 +34,13 @@ module hsc_ctrl_bus (
   input  logic [63:0] ring_read_data
 );
 
-  localparam logic [1:0] IDLE   = 2'd0;
-  localparam logic [1:0] ACCESS = 2'd1;
-  localparam logic [1:0] GRANT  = 2'd2;
-  localparam logic [1:0] RETURN = 2'd3;
+  localparam logic [2:0] IDLE   = 3'd0;
+  localparam logic [2:0] DECODE = 3'd1;
+  localparam logic [2:0] ACCESS = 3'd2;
+  localparam logic [2:0] GRANT  = 3'd3;
+  localparam logic [2:0] RETURN = 3'd4;
 
-  logic [1:0]  state;
+  logic [2:0]  state;
   logic        request_seen;
   logic        reset_acknowledged;
   logic        start;
@@ -99,6 +100,8 @@ module hsc_ctrl_bus (
   assign ring_buffer = ring & bus_write & ~ring_high;
 
   // Finish register accesses a cycle after the access, SRAM accesses after the grant
+  // The register file decodes the address in DECODE and registers its read words at the end of
+  // ACCESS, so neither the decode nor the read multiplexer crosses the die in the same cycle.
   always_comb begin
     finish       = 1'b0;
     finish_error = 1'b0;
@@ -142,7 +145,10 @@ module hsc_ctrl_bus (
       case (state)
         IDLE: begin
           if (start)
-            state <= ACCESS;
+            state <= DECODE;
+        end
+        DECODE: begin
+          state <= ACCESS;
         end
         ACCESS: begin
           if (finish)
@@ -201,7 +207,7 @@ module hsc_ctrl_bus (
       event_toggle <= event_toggle ^ {snap_wrap, fft_done};
   end
 
-  assign reg_write      = (state == ACCESS) & bus_write & (bus_address[9:8] == 2'b00);
+  assign reg_write      = (state == DECODE) & bus_write & (bus_address[9:8] == 2'b00);
   assign reg_address    = bus_address;
   assign reg_write_data = bus_write_data;
 

@@ -69,7 +69,12 @@ module hsc_ctrl_regs (
   logic [1:0]  write_frequency;
   logic        write_fft;
   logic        write_snap;
-  logic [31:0] read_word;
+  logic [9:0]  read_address;
+  logic [31:0] local_word;
+  logic [31:0] local_read;
+  logic [31:0] frequency_read;
+  logic [17:0] coef_read;
+  logic [1:0]  read_source;
 
   // Staged copies, and their values after this cycle's write
   logic [11:0] tile_staged [8];
@@ -89,20 +94,33 @@ module hsc_ctrl_regs (
     return {11'd0, fields[13:9], 3'd0, fields[8:4], 4'd0, fields[3:0]};
   endfunction
 
-  // Decode writes
-  assign write_apply_at = reg_write & (reg_address == APPLY_AT_WORD);
-  assign write_apply    = reg_write & (reg_address == APPLY_WORD);
-  assign write_status   = reg_write & (reg_address == STATUS_WORD);
-  assign write_fft      = reg_write & (reg_address == FFT_CTRL_WORD);
-  assign write_snap     = reg_write & (reg_address == SNAP_CTRL_WORD);
-
-  for (genvar t = 0; t < 8; t++) begin : g_tile_write
-    assign write_tile[t] = reg_write & (reg_address == TILE_CFG_WORD + 10'(t));
-  end
-
-  for (genvar a = 0; a < 2; a++) begin : g_tracker_write
-    assign write_tracker[a]   = reg_write & (reg_address == TRK_CFG_WORD + 10'(a));
-    assign write_frequency[a] = reg_write & (reg_address == TRK_FREQ_WORD + 10'(a));
+  // Decode writes a cycle ahead of the access
+  // The bus raises reg_write in its DECODE cycle and performs the write in the ACCESS cycle
+  // after it, so each strobe leaves a register beside the field that it writes.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      write_apply_at  <= 1'b0;
+      write_apply     <= 1'b0;
+      write_status    <= 1'b0;
+      write_fft       <= 1'b0;
+      write_snap      <= 1'b0;
+      write_tile      <= '0;
+      write_tracker   <= '0;
+      write_frequency <= '0;
+    end else begin
+      write_apply_at <= reg_write & (reg_address == APPLY_AT_WORD);
+      write_apply    <= reg_write & (reg_address == APPLY_WORD);
+      write_status   <= reg_write & (reg_address == STATUS_WORD);
+      write_fft      <= reg_write & (reg_address == FFT_CTRL_WORD);
+      write_snap     <= reg_write & (reg_address == SNAP_CTRL_WORD);
+      for (int t = 0; t < 8; t++) begin
+        write_tile[t] <= reg_write & (reg_address == TILE_CFG_WORD + 10'(t));
+      end
+      for (int a = 0; a < 2; a++) begin
+        write_tracker[a]   <= reg_write & (reg_address == TRK_CFG_WORD + 10'(a));
+        write_frequency[a] <= reg_write & (reg_address == TRK_FREQ_WORD + 10'(a));
+      end
+    end
   end
 
   // Count samples
@@ -248,39 +266,64 @@ module hsc_ctrl_regs (
       overrun <= (overrun & ~(write_status & reg_write_data[1])) | fft_overrun;
   end
 
-  // Select the read word
-  always_comb begin
-    read_word = '0;
-    case (reg_address)
-      COUNT_WORD:      read_word = count;
-      APPLY_AT_WORD:   read_word = apply_at;
-      APPLY_WORD:      read_word = {31'd0, armed};
-      STATUS_WORD:     read_word = {29'd0, fft_valid, overrun, fft_busy};
-      FFT_CTRL_WORD:   read_word = {18'd0, fft_staged[8:3], 5'd0, fft_staged[2:0]};
-      FFT_RESULT_WORD: read_word = {15'd0, fft_valid, 6'd0, fft_bin};
-      FFT_PEAK_WORD:   read_word = fft_peak;
-      SNAP_CTRL_WORD:  read_word = {20'd0, snap_staged[5:2], 6'd0, snap_staged[1:0]};
-      SNAP_PTR_WORD:   read_word = {24'd0, snap_ptr};
-      default:         read_word = '0;
-    endcase
-    if (reg_address[9:3] == 7'd1)
-      read_word = {20'd0, tile_staged[reg_address[2:0]]};
-    if (reg_address[9:1] == 9'd8)
-      read_word = tracker_image(tracker_staged[reg_address[0]]);
-    if (reg_address[9:1] == 9'd9)
-      read_word = trk_freq[32*reg_address[0] +: 32];
-    if (reg_address[9:4] == 6'd2)
-      read_word = 32'($signed(coef[18*reg_address[3:0] +: 18]));
-  end
-
-  // Register the read word
-  // The multiplexer collects its words from across the die, so its result is
-  // registered here and the bus finishes a register access one cycle later.
+  // Copy the address for the read multiplexers
   always_ff @(posedge clk) begin
     if (rst)
-      reg_read_data <= '0;
+      read_address <= '0;
     else
-      reg_read_data <= read_word;
+      read_address <= reg_address;
+  end
+
+  // Select the words held beside the register file
+  always_comb begin
+    local_word = '0;
+    case (read_address)
+      COUNT_WORD:      local_word = count;
+      APPLY_AT_WORD:   local_word = apply_at;
+      APPLY_WORD:      local_word = {31'd0, armed};
+      STATUS_WORD:     local_word = {29'd0, fft_valid, overrun, fft_busy};
+      FFT_CTRL_WORD:   local_word = {18'd0, fft_staged[8:3], 5'd0, fft_staged[2:0]};
+      FFT_RESULT_WORD: local_word = {15'd0, fft_valid, 6'd0, fft_bin};
+      FFT_PEAK_WORD:   local_word = fft_peak;
+      SNAP_CTRL_WORD:  local_word = {20'd0, snap_staged[5:2], 6'd0, snap_staged[1:0]};
+      SNAP_PTR_WORD:   local_word = {24'd0, snap_ptr};
+      default:         local_word = '0;
+    endcase
+    if (read_address[9:3] == 7'd1)
+      local_word = {20'd0, tile_staged[read_address[2:0]]};
+    if (read_address[9:1] == 9'd8)
+      local_word = tracker_image(tracker_staged[read_address[0]]);
+  end
+
+  // Register the read words in the access cycle
+  // The local word, the tracker frequency and the coefficient are registered apart, each
+  // beside its source, and the bus picks one of them in the cycle after the access.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      local_read     <= '0;
+      frequency_read <= '0;
+      coef_read      <= '0;
+      read_source    <= '0;
+    end else begin
+      local_read     <= local_word;
+      frequency_read <= trk_freq[32*read_address[0] +: 32];
+      coef_read      <= coef[18*read_address[3:0] +: 18];
+      if (read_address[9:1] == 9'd9)
+        read_source <= 2'd1;
+      else if (read_address[9:4] == 6'd2)
+        read_source <= 2'd2;
+      else
+        read_source <= 2'd0;
+    end
+  end
+
+  // Pick the read word
+  always_comb begin
+    case (read_source)
+      2'd1:    reg_read_data = frequency_read;
+      2'd2:    reg_read_data = 32'($signed(coef_read));
+      default: reg_read_data = local_read;
+    endcase
   end
 
 endmodule

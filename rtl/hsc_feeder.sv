@@ -21,7 +21,7 @@ module hsc_feeder (
   output logic        res_freeze
 );
 
-  // Register the broadcast for one half of the spine
+  // Register the broadcast for one tile column
   always_ff @(posedge clk) begin
     if (rst) begin
       ph_a_phase <= '0;

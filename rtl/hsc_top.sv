@@ -44,8 +44,11 @@ module hsc_top (
   logic        rst_lane_select;
   logic        rst_tracker_a;
   logic        rst_tracker_b;
-  logic        rst_feeder_west;
-  logic        rst_feeder_east;
+  logic        rst_feeder_0;
+  logic        rst_feeder_1;
+  logic        rst_feeder_2;
+  logic        rst_feeder_3;
+  logic [3:0]  rst_feeder;
   logic        rst_config_spine;
   logic        rst_coef_spine;
   logic        rst_fft;
@@ -120,22 +123,14 @@ module hsc_top (
   logic        seed_load;
   logic        seed_target;
   logic [31:0] seed_value;
-  logic [31:0] west_ph_a_phase;
-  logic [31:0] west_ph_a_step;
-  logic [31:0] west_ph_b_phase;
-  logic [31:0] west_ph_b_step;
-  logic        west_res_valid;
-  logic [15:0] west_res_data;
-  logic [1:0]  west_res_lane;
-  logic        west_res_freeze;
-  logic [31:0] east_ph_a_phase;
-  logic [31:0] east_ph_a_step;
-  logic [31:0] east_ph_b_phase;
-  logic [31:0] east_ph_b_step;
-  logic        east_res_valid;
-  logic [15:0] east_res_data;
-  logic [1:0]  east_res_lane;
-  logic        east_res_freeze;
+  logic [31:0] column_ph_a_phase [4];
+  logic [31:0] column_ph_a_step [4];
+  logic [31:0] column_ph_b_phase [4];
+  logic [31:0] column_ph_b_step [4];
+  logic        column_res_valid [4];
+  logic [15:0] column_res_data [4];
+  logic [1:0]  column_res_lane [4];
+  logic        column_res_freeze [4];
 
   // Tile side
   logic              tile_rst_n;
@@ -180,8 +175,10 @@ module hsc_top (
     rst_lane_select  <= rst;
     rst_tracker_a    <= rst;
     rst_tracker_b    <= rst;
-    rst_feeder_west  <= rst;
-    rst_feeder_east  <= rst;
+    rst_feeder_0     <= rst;
+    rst_feeder_1     <= rst;
+    rst_feeder_2     <= rst;
+    rst_feeder_3     <= rst;
     rst_config_spine <= rst;
     rst_coef_spine   <= rst;
     rst_fft          <= rst;
@@ -358,48 +355,34 @@ module hsc_top (
 
   assign trk_freq = {freq_b, freq_a};
 
-  // Broadcast feeders, west and east of the centre
-  hsc_feeder u_feeder_west (
-    .clk             (clk),
-    .rst             (rst_feeder_west),
-    .phase_a         (phase_a),
-    .step_a          (freq_a),
-    .phase_b         (phase_b),
-    .step_b          (freq_b),
-    .residual_valid  (residual_valid),
-    .residual_data   (residual_data),
-    .residual_lane   (residual_lane),
-    .residual_freeze (residual_freeze),
-    .ph_a_phase      (west_ph_a_phase),
-    .ph_a_step       (west_ph_a_step),
-    .ph_b_phase      (west_ph_b_phase),
-    .ph_b_step       (west_ph_b_step),
-    .res_valid       (west_res_valid),
-    .res_data        (west_res_data),
-    .res_lane        (west_res_lane),
-    .res_freeze      (west_res_freeze)
-  );
+  // Broadcast feeders, one for each tile column
+  assign rst_feeder = {rst_feeder_3, rst_feeder_2, rst_feeder_1, rst_feeder_0};
 
-  hsc_feeder u_feeder_east (
-    .clk             (clk),
-    .rst             (rst_feeder_east),
-    .phase_a         (phase_a),
-    .step_a          (freq_a),
-    .phase_b         (phase_b),
-    .step_b          (freq_b),
-    .residual_valid  (residual_valid),
-    .residual_data   (residual_data),
-    .residual_lane   (residual_lane),
-    .residual_freeze (residual_freeze),
-    .ph_a_phase      (east_ph_a_phase),
-    .ph_a_step       (east_ph_a_step),
-    .ph_b_phase      (east_ph_b_phase),
-    .ph_b_step       (east_ph_b_step),
-    .res_valid       (east_res_valid),
-    .res_data        (east_res_data),
-    .res_lane        (east_res_lane),
-    .res_freeze      (east_res_freeze)
-  );
+  // Each drives the two tiles of its column from the spine between them. One
+  // feeder for each half drove four tiles over up to 200 um, and flat timing
+  // read -245.3 ps into tile 7 (run top-31).
+  for (genvar c = 0; c < 4; c++) begin : g_feeder
+    hsc_feeder u_feeder (
+      .clk             (clk),
+      .rst             (rst_feeder[c]),
+      .phase_a         (phase_a),
+      .step_a          (freq_a),
+      .phase_b         (phase_b),
+      .step_b          (freq_b),
+      .residual_valid  (residual_valid),
+      .residual_data   (residual_data),
+      .residual_lane   (residual_lane),
+      .residual_freeze (residual_freeze),
+      .ph_a_phase      (column_ph_a_phase[c]),
+      .ph_a_step       (column_ph_a_step[c]),
+      .ph_b_phase      (column_ph_b_phase[c]),
+      .ph_b_step       (column_ph_b_step[c]),
+      .res_valid       (column_res_valid[c]),
+      .res_data        (column_res_data[c]),
+      .res_lane        (column_res_lane[c]),
+      .res_freeze      (column_res_freeze[c])
+    );
+  end
 
   // Tile configuration and reset
   hsc_config_spine u_config_spine (
@@ -487,14 +470,14 @@ module hsc_top (
     .scan_en    (scan_en),
     .scan_in    ({tile_scan_out[0][2:0], scan_in[0]}),
     .scan_out   (tile_scan_out[0]),
-    .ph_a_phase (west_ph_a_phase),
-    .ph_a_step  (west_ph_a_step),
-    .ph_b_phase (west_ph_b_phase),
-    .ph_b_step  (west_ph_b_step),
-    .res_valid  (west_res_valid),
-    .res_data   (west_res_data),
-    .res_lane   (west_res_lane),
-    .res_freeze (west_res_freeze),
+    .ph_a_phase (column_ph_a_phase[0]),
+    .ph_a_step  (column_ph_a_step[0]),
+    .ph_b_phase (column_ph_b_phase[0]),
+    .ph_b_step  (column_ph_b_step[0]),
+    .res_valid  (column_res_valid[0]),
+    .res_data   (column_res_data[0]),
+    .res_lane   (column_res_lane[0]),
+    .res_freeze (column_res_freeze[0]),
     .cfg_enable (cfg_enable[0]),
     .cfg_adapt  (cfg_adapt[0]),
     .cfg_order  (cfg_order[0]),
@@ -512,14 +495,14 @@ module hsc_top (
     .scan_en    (scan_en),
     .scan_in    ({tile_scan_out[1][2:0], scan_in[1]}),
     .scan_out   (tile_scan_out[1]),
-    .ph_a_phase (west_ph_a_phase),
-    .ph_a_step  (west_ph_a_step),
-    .ph_b_phase (west_ph_b_phase),
-    .ph_b_step  (west_ph_b_step),
-    .res_valid  (west_res_valid),
-    .res_data   (west_res_data),
-    .res_lane   (west_res_lane),
-    .res_freeze (west_res_freeze),
+    .ph_a_phase (column_ph_a_phase[1]),
+    .ph_a_step  (column_ph_a_step[1]),
+    .ph_b_phase (column_ph_b_phase[1]),
+    .ph_b_step  (column_ph_b_step[1]),
+    .res_valid  (column_res_valid[1]),
+    .res_data   (column_res_data[1]),
+    .res_lane   (column_res_lane[1]),
+    .res_freeze (column_res_freeze[1]),
     .cfg_enable (cfg_enable[1]),
     .cfg_adapt  (cfg_adapt[1]),
     .cfg_order  (cfg_order[1]),
@@ -537,14 +520,14 @@ module hsc_top (
     .scan_en    (scan_en),
     .scan_in    ({tile_scan_out[2][2:0], scan_in[2]}),
     .scan_out   (tile_scan_out[2]),
-    .ph_a_phase (east_ph_a_phase),
-    .ph_a_step  (east_ph_a_step),
-    .ph_b_phase (east_ph_b_phase),
-    .ph_b_step  (east_ph_b_step),
-    .res_valid  (east_res_valid),
-    .res_data   (east_res_data),
-    .res_lane   (east_res_lane),
-    .res_freeze (east_res_freeze),
+    .ph_a_phase (column_ph_a_phase[2]),
+    .ph_a_step  (column_ph_a_step[2]),
+    .ph_b_phase (column_ph_b_phase[2]),
+    .ph_b_step  (column_ph_b_step[2]),
+    .res_valid  (column_res_valid[2]),
+    .res_data   (column_res_data[2]),
+    .res_lane   (column_res_lane[2]),
+    .res_freeze (column_res_freeze[2]),
     .cfg_enable (cfg_enable[2]),
     .cfg_adapt  (cfg_adapt[2]),
     .cfg_order  (cfg_order[2]),
@@ -562,14 +545,14 @@ module hsc_top (
     .scan_en    (scan_en),
     .scan_in    ({tile_scan_out[3][2:0], scan_in[3]}),
     .scan_out   (tile_scan_out[3]),
-    .ph_a_phase (east_ph_a_phase),
-    .ph_a_step  (east_ph_a_step),
-    .ph_b_phase (east_ph_b_phase),
-    .ph_b_step  (east_ph_b_step),
-    .res_valid  (east_res_valid),
-    .res_data   (east_res_data),
-    .res_lane   (east_res_lane),
-    .res_freeze (east_res_freeze),
+    .ph_a_phase (column_ph_a_phase[3]),
+    .ph_a_step  (column_ph_a_step[3]),
+    .ph_b_phase (column_ph_b_phase[3]),
+    .ph_b_step  (column_ph_b_step[3]),
+    .res_valid  (column_res_valid[3]),
+    .res_data   (column_res_data[3]),
+    .res_lane   (column_res_lane[3]),
+    .res_freeze (column_res_freeze[3]),
     .cfg_enable (cfg_enable[3]),
     .cfg_adapt  (cfg_adapt[3]),
     .cfg_order  (cfg_order[3]),
@@ -588,14 +571,14 @@ module hsc_top (
     .scan_en    (scan_en),
     .scan_in    ({tile_scan_out[4][2:0], scan_in[4]}),
     .scan_out   (tile_scan_out[4]),
-    .ph_a_phase (west_ph_a_phase),
-    .ph_a_step  (west_ph_a_step),
-    .ph_b_phase (west_ph_b_phase),
-    .ph_b_step  (west_ph_b_step),
-    .res_valid  (west_res_valid),
-    .res_data   (west_res_data),
-    .res_lane   (west_res_lane),
-    .res_freeze (west_res_freeze),
+    .ph_a_phase (column_ph_a_phase[0]),
+    .ph_a_step  (column_ph_a_step[0]),
+    .ph_b_phase (column_ph_b_phase[0]),
+    .ph_b_step  (column_ph_b_step[0]),
+    .res_valid  (column_res_valid[0]),
+    .res_data   (column_res_data[0]),
+    .res_lane   (column_res_lane[0]),
+    .res_freeze (column_res_freeze[0]),
     .cfg_enable (cfg_enable[4]),
     .cfg_adapt  (cfg_adapt[4]),
     .cfg_order  (cfg_order[4]),
@@ -613,14 +596,14 @@ module hsc_top (
     .scan_en    (scan_en),
     .scan_in    ({tile_scan_out[5][2:0], scan_in[5]}),
     .scan_out   (tile_scan_out[5]),
-    .ph_a_phase (west_ph_a_phase),
-    .ph_a_step  (west_ph_a_step),
-    .ph_b_phase (west_ph_b_phase),
-    .ph_b_step  (west_ph_b_step),
-    .res_valid  (west_res_valid),
-    .res_data   (west_res_data),
-    .res_lane   (west_res_lane),
-    .res_freeze (west_res_freeze),
+    .ph_a_phase (column_ph_a_phase[1]),
+    .ph_a_step  (column_ph_a_step[1]),
+    .ph_b_phase (column_ph_b_phase[1]),
+    .ph_b_step  (column_ph_b_step[1]),
+    .res_valid  (column_res_valid[1]),
+    .res_data   (column_res_data[1]),
+    .res_lane   (column_res_lane[1]),
+    .res_freeze (column_res_freeze[1]),
     .cfg_enable (cfg_enable[5]),
     .cfg_adapt  (cfg_adapt[5]),
     .cfg_order  (cfg_order[5]),
@@ -638,14 +621,14 @@ module hsc_top (
     .scan_en    (scan_en),
     .scan_in    ({tile_scan_out[6][2:0], scan_in[6]}),
     .scan_out   (tile_scan_out[6]),
-    .ph_a_phase (east_ph_a_phase),
-    .ph_a_step  (east_ph_a_step),
-    .ph_b_phase (east_ph_b_phase),
-    .ph_b_step  (east_ph_b_step),
-    .res_valid  (east_res_valid),
-    .res_data   (east_res_data),
-    .res_lane   (east_res_lane),
-    .res_freeze (east_res_freeze),
+    .ph_a_phase (column_ph_a_phase[2]),
+    .ph_a_step  (column_ph_a_step[2]),
+    .ph_b_phase (column_ph_b_phase[2]),
+    .ph_b_step  (column_ph_b_step[2]),
+    .res_valid  (column_res_valid[2]),
+    .res_data   (column_res_data[2]),
+    .res_lane   (column_res_lane[2]),
+    .res_freeze (column_res_freeze[2]),
     .cfg_enable (cfg_enable[6]),
     .cfg_adapt  (cfg_adapt[6]),
     .cfg_order  (cfg_order[6]),
@@ -663,14 +646,14 @@ module hsc_top (
     .scan_en    (scan_en),
     .scan_in    ({tile_scan_out[7][2:0], scan_in[7]}),
     .scan_out   (tile_scan_out[7]),
-    .ph_a_phase (east_ph_a_phase),
-    .ph_a_step  (east_ph_a_step),
-    .ph_b_phase (east_ph_b_phase),
-    .ph_b_step  (east_ph_b_step),
-    .res_valid  (east_res_valid),
-    .res_data   (east_res_data),
-    .res_lane   (east_res_lane),
-    .res_freeze (east_res_freeze),
+    .ph_a_phase (column_ph_a_phase[3]),
+    .ph_a_step  (column_ph_a_step[3]),
+    .ph_b_phase (column_ph_b_phase[3]),
+    .ph_b_step  (column_ph_b_step[3]),
+    .res_valid  (column_res_valid[3]),
+    .res_data   (column_res_data[3]),
+    .res_lane   (column_res_lane[3]),
+    .res_freeze (column_res_freeze[3]),
     .cfg_enable (cfg_enable[7]),
     .cfg_adapt  (cfg_adapt[7]),
     .cfg_order  (cfg_order[7]),

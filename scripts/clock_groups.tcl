@@ -5,7 +5,7 @@ set clock_groups {
   input     {u_input_stage.}
   subtract  {u_subtract. u_spur_sum.}
   output    {u_output_stage.}
-  residual  {u_lane_select. u_feeder_west. u_feeder_east.}
+  residual  {u_lane_select. g_feeder}
   trackers  {u_tracker_a. u_tracker_b.}
   spine     {u_config_spine. u_coef_spine.}
   bus       {u_ctrl.u_bus. u_ctrl.u_regs.}

@@ -17,10 +17,10 @@ read_slang --top hsc_tile -D SYNTHESIS --ignore-assertions {*}$::env(HSC_TILE_FI
 blackbox hsc_tile
 delete {A:blackbox %n}
 
-# Keep the two feeders apart
+# Keep the four column feeders apart
 # Their registers hold equal values. Merged, one register drove the
 # broadcast to all eight tiles, and flat timing read -104.8 ps into the
 # westmost tile (run top-11).
-set keep_registers {*u_feeder_west.* *u_feeder_east.*}
+set keep_registers {*g_feeder*}
 
 source [file dirname [file normalize [info script]]]/../yosys/synth.tcl
