@@ -91,10 +91,13 @@ ports                                         pins   edge  height (um)        la
 ============================================  =====  ====  =================  ========
 
 Every register that an ``adc_*`` or ``ahb_*`` input feeds, and every
-register that drives a ``dout_*`` or ``ahb_*`` output or ``irq``, is found
-from its port and fixed in the first free sites of the row at its pin
+register that drives a ``dout_*`` or ``ahb_*`` output, is found from its port
+and fixed in the first free sites of the row at its pin
 (``flow/top/floorplan.tcl``). The floorplan check holds each within 15 um of
-its pin. Every data port has its own buffer at the pin
+its pin. The register that drives ``irq`` is fixed at the west end of the
+same row, with the rest of the ``hclk`` domain, so that its clock comes from
+the same branch of the tree, and ``irq`` is carried across the die to its
+east pin. The floorplan check holds it within 30 um of the west core edge. Every data port has its own buffer at the pin
 (``buffer_ports``), so each input loads your driver with one buffer input and
 its wire, and each output is driven by a buffer. ``ahb_hburst``,
 ``ahb_hprot`` and ``ahb_htrans[0]`` are not read, since each transfer is

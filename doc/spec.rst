@@ -603,8 +603,9 @@ centre, between tile columns 1 and 2, out to each half. Spur sums flow back to
 the centre. The FFT and its SRAMs sit in the east column. The input capture
 registers are placed beside the ``adc_*`` pins and the output registers beside
 the ``dout_*`` pins. The AHB-Lite slave's registers at its ports stand beside
-the ``ahb_*`` pins at the west end of the spine, and the interrupt register
-beside ``irq``.
+the ``ahb_*`` pins at the west end of the spine. The interrupt register stands
+there too, with the rest of the ``hclk`` domain, in the row of the ``irq``
+pin, and ``irq`` crosses the die to its pin on the east edge.
 
 The outlines come from the measured cell areas of synthesis at ``QW_DEPTH``
 128, with flops counted at their scan size.

@@ -248,7 +248,7 @@ if {$level eq $tile_master} {
   set count 0
   set far {}
   set seen {}
-  foreach {pattern forward} {adc_* 0 dout_* 1 ahb_* 0 ahb_* 1 irq 1} {
+  foreach {pattern forward} {adc_* 0 dout_* 1 ahb_* 0 ahb_* 1} {
     foreach entry [registers_at_ports $block $pattern $forward] {
       lassign $entry inst bterm
       if {[dict exists $seen $inst]} {
@@ -266,7 +266,23 @@ if {$level eq $tile_master} {
     }
   }
   verdict [expr {$count > 0 && [llength $far] == 0}] port_registers \
-    "$count registers at adc_*, dout_*, ahb_* and irq ports, [llength $far] beyond $port_register_reach um or off their pin's row [lrange $far 0 4]"
+    "$count registers at adc_*, dout_* and ahb_* ports, [llength $far] beyond $port_register_reach um or off their pin's row [lrange $far 0 4]"
+
+  # Interrupt register with the hclk domain at the west edge, in its pin's row
+  set far {}
+  set registers [registers_at_ports $block irq 1]
+  foreach entry $registers {
+    lassign $entry inst bterm
+    set pin [[lindex [$bterm getBPins] 0] getBBox]
+    set box [$inst getBBox]
+    set gap [um [expr {[$box xMin] - [[$block getCoreArea] xMin]}]]
+    set rise [um [expr {abs(([$box yMin] + [$box yMax]) - ([$pin yMin] + [$pin yMax])) / 2}]]
+    if {$gap > 2 * $port_register_reach || $rise > $row_height} {
+      lappend far [format "%s %.1f um from the west core edge and %.2f um up from %s" [$inst getName] $gap $rise [$bterm getName]]
+    }
+  }
+  verdict [expr {[llength $registers] == 1 && [llength $far] == 0}] irq_register \
+    "[llength $registers] register at irq, [llength $far] beyond [expr {2 * $port_register_reach}] um of the west core edge or off its pin's row [lrange $far 0 4]"
 
   # Routing layers M1 to M7, with M8 and M9 for supply only
   set top_layer [[$tech findRoutingLayer [$block getMaxRoutingLayer]] getName]

@@ -465,6 +465,94 @@ dict for {name inst} $port_names {
     $name [$original getName] [$best getName] $best_error $error]
 }
 
+# Align each leaf of the port registers with their mean
+# The input registers stand at the west edge beside the clock pin and the
+# output registers at the east edge, about 400 um down the spine. On
+# top-32's tree the two groups' means lay 33.6 ps apart at SS, and after
+# routing the output registers came up to 66.3 ps after the port mean at
+# sign-off, against a bound of 44.4 ps. A leaf whose port registers lie
+# more than 8 ps off the mean at SS or FF moves its buffer's input to the
+# tree net, among the six within 100 um whose arrival comes nearest, that
+# brings them nearest the mean at both corners.
+proc leaf_error {names slow_mean fast_mean} {
+  set slow [expr {[mean_arrival $names] - $slow_mean}]
+  set fast [expr {[tcl::mathop::+ {*}[lmap name $names {fast_arrival_ps $name/CLK}]] / [llength $names] - $fast_mean}]
+  return [list $slow $fast]
+}
+proc worst_of {errors} {
+  return [expr {max(abs([lindex $errors 0]), abs([lindex $errors 1]))}]
+}
+proc fed_by {net upper} {
+  for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
+    if {$net eq $upper} {
+      return 1
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return 0
+    }
+    set input [[$driver getInst] findITerm A]
+    if {$input eq "NULL"} {
+      return 0
+    }
+    set net [$input getNet]
+  }
+  return 0
+}
+set arrivals [port_register_arrivals [dict keys $port_names]]
+set slow_mean [expr {[tcl::mathop::+ {*}[lmap {name times} $arrivals {lindex $times 0}]] / [dict size $arrivals]}]
+set fast_mean [expr {[tcl::mathop::+ {*}[lmap {name times} $arrivals {lindex $times 1}]] / [dict size $arrivals]}]
+set leaves {}
+dict for {name inst} $port_names {
+  dict lappend leaves [[$inst findITerm CLK] getNet] $name
+}
+lassign [free_running $block $root $clock_buffers] count free_mean free_fast taps
+dict for {leaf names} $leaves {
+  set driver [$leaf getFirstOutput]
+  if {$driver eq "NULL" || [[[$driver getInst] getMaster] getName] ni $clock_buffers} {
+    continue
+  }
+  set buffer [$driver getInst]
+  set errors [leaf_error $names $slow_mean $fast_mean]
+  if {[worst_of $errors] <= 8.0} {
+    continue
+  }
+  set input [$buffer findITerm A]
+  set original [$input getNet]
+  set target [expr {[clock_arrival_ps "[$buffer getName]/A"] - [lindex $errors 0]}]
+  lassign [$buffer getLocation] x0 y0
+  set ranked {}
+  foreach tap $taps {
+    lassign $tap net arrival
+    if {$net eq $original || [fed_by $net $leaf]} {
+      continue
+    }
+    lassign [[[$net getFirstOutput] getInst] getLocation] x1 y1
+    if {abs($x1 - $x0) + abs($y1 - $y0) > 100.0 * $dbu} {
+      continue
+    }
+    lappend ranked [list $net [expr {abs($arrival - $target)}]]
+  }
+  set best $original
+  set best_error [worst_of $errors]
+  foreach candidate [lrange [lsort -real -index 1 $ranked] 0 5] {
+    set net [lindex $candidate 0]
+    $input disconnect
+    $input connect $net
+    retime_tree
+    set trial [worst_of [leaf_error $names $slow_mean $fast_mean]]
+    if {$trial < $best_error} {
+      set best $net
+      set best_error $trial
+    }
+  }
+  $input disconnect
+  $input connect $best
+  retime_tree
+  puts [format "Port registers: leaf %s (%d registers) on %s, %.1f ps off the mean, %.1f before" \
+    [$leaf getName] [llength $names] [$best getName] $best_error [worst_of $errors]]
+}
+
 repair_clock_nets
 detailed_placement
 estimate_parasitics -placement

@@ -267,10 +267,10 @@ place_pins -hor_layers $pin_layers -ver_layers M5 -min_distance 2 -min_distance_
 # most four cells is fixed in the first free sites of the row at its pin, so
 # the placer puts the gates between them. The registers that drive dout_*
 # ports are held at the east edge the same way, and the AHB-Lite slave's
-# and the interrupt's registers at their pins too: left free, the slave's 96
-# cells went 390 um east toward the crossing, and each read data bit reached
-# its west pin by an unbuffered wire of 134.5 fF from the output buffer
-# beside them, 79.1 ps over the port budget at global route (run top-28).
+# registers at their pins too: left free, the slave's 96 cells went 390 um
+# east toward the crossing, and each read data bit reached its west pin by an
+# unbuffered wire of 134.5 fF from the output buffer beside them, 79.1 ps
+# over the port budget at global route (run top-28).
 source $scripts_dir/port_registers.tcl
 proc place_in_row {block inst y from step} {
   global taken_boxes reserved_width
@@ -348,7 +348,15 @@ anchor_registers $block adc_* 0 [expr {round($margin_x * $dbu) + 4 * $site_dbu}]
 anchor_registers $block dout_* 1 [expr {round($core_x1 * $dbu) - 4 * $site_dbu}] -$site_dbu
 anchor_registers $block ahb_* 0 [expr {round($margin_x * $dbu) + 4 * $site_dbu}] $site_dbu
 anchor_registers $block ahb_* 1 [expr {round($margin_x * $dbu) + 4 * $site_dbu}] $site_dbu
-anchor_registers $block irq 1 [expr {round($core_x1 * $dbu) - 4 * $site_dbu}] -$site_dbu
+
+# Hold the interrupt register at the west end, in its pin's row
+# Fixed beside its east pin, it stood 400 um from the rest of the hclk
+# domain, and its clock came 224.1 ps after the hclk port registers' mean
+# at sign-off against a bound of 125 ps (run top-32). A clock tap at the
+# hclk root through a repeater every 60 um brought it no nearer than
+# 134.8 ps at SS (run top-35). The register now stands with its domain,
+# and irq crosses the die to its pin with the output budget's 1.5 ns.
+anchor_registers $block irq 1 [expr {round($margin_x * $dbu) + 4 * $site_dbu}] $site_dbu
 
 # Place registers in the spine's middle rows around one x
 proc anchor_in_spine {block entries x label} {
