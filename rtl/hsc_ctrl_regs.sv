@@ -73,7 +73,7 @@ module hsc_ctrl_regs (
   logic [31:0] local_word;
   logic [31:0] local_read;
   logic [31:0] frequency_read;
-  logic [17:0] coef_read;
+  logic [17:0] coef_read [2];
   logic [1:0]  read_source;
 
   // Staged copies, and their values after this cycle's write
@@ -298,16 +298,20 @@ module hsc_ctrl_regs (
   // Register the read words in the access cycle
   // The local word, the tracker frequency and the coefficient are registered apart, each
   // beside its source, and the bus picks one of them in the cycle after the access.
+  // Each half of the spine has its own coefficient word, selected from its four tiles, since
+  // one word taken from all eight tiles crossed the spine twice in a cycle.
   always_ff @(posedge clk) begin
     if (rst) begin
       local_read     <= '0;
       frequency_read <= '0;
-      coef_read      <= '0;
+      coef_read[0]   <= '0;
+      coef_read[1]   <= '0;
       read_source    <= '0;
     end else begin
       local_read     <= local_word;
       frequency_read <= trk_freq[32*read_address[0] +: 32];
-      coef_read      <= coef[18*read_address[3:0] +: 18];
+      coef_read[0]   <= coef[18*{read_address[3], 1'b0, read_address[1:0]} +: 18];
+      coef_read[1]   <= coef[18*{read_address[3], 1'b1, read_address[1:0]} +: 18];
       if (read_address[9:1] == 9'd9)
         read_source <= 2'd1;
       else if (read_address[9:4] == 6'd2)
@@ -321,7 +325,7 @@ module hsc_ctrl_regs (
   always_comb begin
     case (read_source)
       2'd1:    reg_read_data = frequency_read;
-      2'd2:    reg_read_data = 32'($signed(coef_read));
+      2'd2:    reg_read_data = 32'($signed(coef_read[read_address[2]]));
       default: reg_read_data = local_read;
     endcase
   end
