@@ -13,31 +13,31 @@ AHB-Lite port on a 400 MHz fabric clock.
 
 The design is **not signed off**. The tile is hardened to GDS, LEF and
 Liberty and its `signoff run` gives SIGNOFF PASS (run tile-06, rebuilt from
-synthesis on commits 93ea466 and f4e2e16 with the same figures). The top
-reaches GDS, netlist, SPEF, LEF and Liberty through make, but its detailed
-routing does not yet end clean, so `make signoff` stops at the top's routing
-repair stage: run top-31 (commit 57a41b7), pictured above, left 274 router
-markers after the main rounds and 40 after the repair stage, all in the
-spine's centre. Its main rounds, taken through the ECO, mesh and final
-stages, are the top's last whole sign-off: SIGNOFF FAIL, 20 checks passing.
-Routing, DRC and LVS fail on the router's markers (87 shorts). Setup misses
-by 238.2 ps at SS and 57.2 ps at TT, and 100 of the 106 endpoints that miss
-at SS lie behind the buffer tree of the synchronous reset, which the
-per-unit reset copies of commit 3189ba8 remove; the other six miss by up to
-67.9 ps. Eight pins break the slew limit. Hold passes at every corner
+synthesis with the same figures on commits 93ea466, f4e2e16 and 5808b4a).
+The top reaches GDS, netlist, SPEF, LEF and Liberty through make, but its
+detailed routing does not yet end clean, so `make signoff` stops at the
+top's routing repair stage. Run top-31 (commit 57a41b7), pictured above, is
+the top's last whole sign-off: SIGNOFF FAIL, 20 checks passing. Routing, DRC
+and LVS fail on the 274 markers of its main routing rounds (87 shorts),
+setup misses by 238.2 ps at SS and 57.2 ps at TT, mostly behind the reset's
+buffer tree that later RTL removes, eight pins break the slew limit, and the
+die is 87,494 um2 against the locked 84,800 um2. Hold passes at every corner
 (+10.6 ps at FF), every port register is within 29.7 ps of the mean clock
 arrival (bound 44.4 ps), and static drop is 1.62% on VDD and 1.73% on VSS
-(bound 2.0%). The die is 87,494 um2 against the locked 84,800 um2. The RTL
-of the reset copies has been routed through its main rounds (run top-32, 58
-markers), and only sign-off's timing checks were run on it: setup misses by
-294.9 ps at SS, led by the register bus read data, tracker B's partial sums
-and the staged frequency words, hold by 10.9 ps at FF and 9.0 ps at SS,
-and the port registers' clock by 66.3 ps on `clk` (output registers late
-against the input registers) and 224.1 ps on `hclk` (the `irq` register,
-fixed at its east pin, far from the rest of its domain). The tree stage now realigns
-the gated branches, tiles and SRAMs after its own edits, which takes the
-trackers' clock spread after the tree from 122.1 to 37.8 ps (run top-34,
-global route not finished).
+(bound 2.0%).
+
+The present RTL and flow have reached global route, not routing. The RTL of
+commit 5808b4a decodes register bus accesses a cycle ahead and gives each
+tile column its own feeder, which removes the paths that led run top-32
+(-294.9 ps at SS, routed). Its global route, run top-35, reads -279.9 ps at
+SS after repair with a quarter of top-32's total negative slack, led by the
+coefficient read word, which commit 1f08907 now selects in each half of the
+spine (not yet run through the flow), and by tracker B's gated clock, which
+spreads from 66.3 ps after the tree to 192.8 ps at global route. Commit
+a4f04d2 aligns the port registers' clock leaves and places the `irq`
+register with the rest of its domain: in run top-36 the tree puts all 114
+`hclk` registers within 2.5 ps (224.1 ps off on top-32's routed layout).
+Its global route was not finished when these figures were written.
 
 ## Targets and measured results
 
@@ -52,11 +52,11 @@ specification's uncertainty, on extracted parasitics after routing.
 | input to output latency | at most 4 cycles | 4 | bench `workload` |
 | LMS loop | at most 16 cycles | 12 | bench `workload` |
 | capture, transform and search | at most 7,000 cycles | 5,836 (to `irq`) | bench `workload` |
-| output bit-exact with the model | every cycle of every run | 15 of 15 bench runs on the RTL of commit 93ea466, 12 of 12 in sign-off on the tile's netlists (gatesim) | `tests/bench/run.sh`, tile sign-off |
-| coverage | 90% of lines and branches | top 99.4% and 99.0%, tile 100% and 96.9% | sign-off, run top-31 (commit 57a41b7) and commit ede1dc5 |
-| mutants caught | 85% of 30, 70% of 20 in control | top 28 of 30 and 19 of 20, tile 28 of 30 and 20 of 20 | sign-off, runs top-31 (commit 57a41b7) and tile-06 (commit 2fa3f72) |
+| output bit-exact with the model | every cycle of every run | 15 of 15 bench runs on the RTL of commit 1f08907, 12 of 12 in sign-off on the tile's netlists (gatesim) | `tests/bench/run.sh`, tile sign-off |
+| coverage | 90% of lines and branches | top 99.4% and 99.0%, tile 100% and 96.9% | sign-off, commits 1f08907 (top) and ede1dc5 (tile) |
+| mutants caught | 85% of 30, 70% of 20 in control | top 29 of 30 and 19 of 20, tile 28 of 30 and 20 of 20 | sign-off, commit 1f08907 (top) and run tile-06 (commit 2fa3f72) |
 | tile cells (estimate) | about 27,000 | 36,453 synthesized, 40,270 placed | tile sign-off, run tile-05 |
-| top's own cells (estimate) | about 19,000 | 33,286 synthesized, 33,417 with the feeders kept apart | runs top-11, top-13 |
+| top's own cells (estimate) | about 19,000 | 36,129 synthesized, with per-unit reset copies, four column feeders and the register bus decode stage | run top-35 |
 | tile utilization at start | 58% | 57.7% | run tile-05 |
 | top utilization at start | 52% | 50.4% | runs top-06, top-20 |
 | top aspect ratio | about 2 to 1 | 430.9 x 203.0 um, 2.12 to 1 | run top-06 |
@@ -64,8 +64,8 @@ specification's uncertainty, on extracted parasitics after routing.
 | top outline (locked goal) | at most 84,800 um2 | 87,494 um2, open | top sign-off, run top-31 |
 | tile setup at SS, 888.89 ps | slack at least 0 | +7.4 ps after a two-cell threshold-swap ECO (-0.7 ps before it) | tile sign-off, run tile-06 |
 | tile hold at SS and FF | slack at least 0 | +11.6 ps | tile sign-off, run tile-06 |
-| top setup and hold | slack at least 0 | -238.2 ps setup at SS and -57.2 ps at TT, +10.6 ps hold at FF; 100 of the 106 endpoints missing at SS lie behind the reset's buffer tree, which the RTL of commit 3189ba8 removes, and the other six miss by up to 67.9 ps (register bus read data, snapshot writer, east feeder into tiles 7 and 3). With the reset copies, -294.9 ps at SS and -10.9 ps hold at FF on the routed main rounds, extracted in the flow's report (top-32, not signed off) | top sign-off, run top-31 (commit 57a41b7, main routing rounds); final stage, run top-32 |
-| top register clock spread | port registers within 44 ps of the mean, clock pin slew at most 60 ps at TT | present RTL: `clk` port registers 66.3 ps from the mean at SS (68 of 125 over) and 47.6 ps at TT, the `hclk` `irq` register 224.1 ps, its clock pin slew 88.1 ps at TT (top-32). Older RTL and floorplan: every port register within 29.7 ps at SS, clock pin slew 49.5 ps at TT (top-31) | top sign-off, runs top-31 (whole) and top-32 (slack, clocks and electrical only) |
+| top setup and hold | slack at least 0 | -238.2 ps setup at SS and -57.2 ps at TT, +10.6 ps hold at FF; 100 of the 106 endpoints missing at SS lie behind the reset's buffer tree, which the RTL of commit 3189ba8 removes, and the other six miss by up to 67.9 ps (register bus read data, snapshot writer, east feeder into tiles 7 and 3). With the reset copies, -294.9 ps at SS and -10.9 ps hold at FF on the routed main rounds, extracted in the flow's report (top-32, not signed off). Present RTL at global route after repair: -279.9 ps at SS, -8.5 ps hold at FF (top-35) | top sign-off, run top-31 (commit 57a41b7, main routing rounds); final stage, run top-32; global route, run top-35 |
+| top register clock spread | port registers within 44 ps of the mean, clock pin slew at most 60 ps at TT | present RTL: `clk` port registers 66.3 ps from the mean at SS (68 of 125 over) and 47.6 ps at TT, the `hclk` `irq` register 224.1 ps, its clock pin slew 88.1 ps at TT (top-32). Older RTL and floorplan: every port register within 29.7 ps at SS, clock pin slew 49.5 ps at TT (top-31). Present flow after the tree, not routed: every `hclk` register within 2.5 ps, the `clk` input and output registers 25.3 ps apart at SS (top-36) | top sign-off, runs top-31 (whole) and top-32 (slack, clocks and electrical only); tree stage, run top-36 |
 | tile routing | no violation | 0 markers, 0 overflow | tile sign-off, run tile-05 |
 | top routing | no violation | 274 router markers after the main rounds and 40 after the repair stage (top-31); DRC and LVS fail on them at sign-off (87 shorts). Clean with DRC and LVS passing on the RTL of commit d501443 (top-19) | routing stages and top sign-off, runs top-19 and top-31 |
 | SLVT share | at most 28% | tile 20.2%, top's own 8.5%, whole block 18.6% | SLVT share script, runs tile-06, top-19 |
@@ -77,9 +77,10 @@ specification's uncertainty, on extracted parasitics after routing.
 
 Closed: specification, interface and review table (R1 to R17); the
 bit-exact reference model with its own self-test; the full RTL, frozen from
-commit 1e0902b, with two changes after freeze whose reason is run top-19's
-report; the self-checking testbench with fifteen runs (twelve in sign-off), which catches
-all but five of the mutants that sign-off draws (listed below); the hardened tile from RTL to
+commit 1e0902b, with changes after freeze whose reasons are the reports of
+runs top-19, top-28-resistance, top-31, top-32 and top-35; the self-checking testbench
+with fifteen runs (twelve in sign-off), which catches all but four of the
+mutants that sign-off draws (listed below); the hardened tile from RTL to
 GDS, LEF and Liberty at SS, FF and TT, with a threshold-swap ECO stage and its
 own sign-off run giving SIGNOFF PASS (28 checks, among them DRC, LVS, IR,
 equivalence, crossings, gate-level simulation, power and mutants), rebuilt
@@ -116,7 +117,13 @@ Open, each listed in `signoff/pending`:
   wire), where sign-off with the tile views reads -61.3 ps on that path. Its
   only hold misses are on the `adc_*` inputs (-36.9 ps at SS, -17.8 ps at
   FF), because it counts their budget from the mean arrival over the tiles'
-  registers as well (run top-31).
+  registers as well (run top-31). Commit 5808b4a decodes register bus
+  accesses a cycle ahead and gives each tile column its own feeder; at
+  global route after repair run top-35 reads -279.9 ps at SS with a quarter
+  of top-32's total negative slack, led by the coefficient read word, which
+  commit 1f08907 splits by half of the spine (not yet run), and by tracker
+  B's step registers, whose launching gated branch comes 206 ps after their
+  own clock there.
 * The top's detailed routing does not end clean. Top-31 left 274 markers
   after the main rounds and 40 after the repair stage, all in the spine's
   centre (x = 199 to 253 um), so `make signoff` stops at that stage. Top-19
@@ -144,8 +151,9 @@ Open, each listed in `signoff/pending`:
   repair stage after the main routing rounds (top-19, commit d501443): the
   router clears its last markers only in its rounds for stuck markers,
   which come after rounds without progress.
-* Three drawn mutants survive the testbench at the top and two in the tile,
-  above the sign-off's bound. A fourth at the top, the twiddle request reset
+* Two drawn mutants survive the testbench at the top on the RTL of commit
+  1f08907 (25 and 97 below), three on the RTL before commit 5808b4a (23 as
+  well), and two in the tile, above the sign-off's bound. A fourth at the top, the twiddle request reset
   to 1 (110), is caught by the twiddle check that ends the `sram_rewrite`
   run, from commit 5f10c09. Four
   of the survivors cannot be seen at the ports, as read from the RTL: the
