@@ -175,11 +175,12 @@ I/O budgets
 The block takes the share of each path inside it, and leaves the rest of the
 period to the chip (``constraints/hsc_top_func.sdc``, bounds in
 ``signoff/hsc_top.limits.toml``). Every budget counts from the mean clock
-arrival at the block's registers. On the present layout the registers at
-the ``clk`` ports spread 66.3 ps from their mean at SS, against a bound of
-44.4 ps, and the ``irq`` register 224.1 ps from the ``hclk`` mean, against
-125 ps (run top-32, open), so allow for that spread in your budgets until it
-is closed.
+arrival at the block's registers. On the last routed layout the registers
+at the ``clk`` ports spread 66.3 ps from their mean at SS, against a bound of
+44.4 ps, and the ``irq`` register, then fixed at its east pin, 224.1 ps from
+the ``hclk`` mean, against 125 ps (run top-32, open). The present floorplan
+places the ``irq`` register with the rest of its domain, but it has not yet
+been routed, so allow for that spread in your budgets until it is closed.
 
 ==========================  =======  ==================  ==================
 ports                       clock    outside, max (ps)   outside, min (ps)
