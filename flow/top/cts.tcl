@@ -502,6 +502,7 @@ proc fed_by {net upper} {
 set arrivals [port_register_arrivals [dict keys $port_names]]
 set slow_mean [expr {[tcl::mathop::+ {*}[lmap {name times} $arrivals {lindex $times 0}]] / [dict size $arrivals]}]
 set fast_mean [expr {[tcl::mathop::+ {*}[lmap {name times} $arrivals {lindex $times 1}]] / [dict size $arrivals]}]
+set port_delay_index 0
 set leaves {}
 dict for {name inst} $port_names {
   dict lappend leaves [[$inst findITerm CLK] getNet] $name
@@ -551,6 +552,54 @@ dict for {leaf names} $leaves {
   retime_tree
   puts [format "Port registers: leaf %s (%d registers) on %s, %.1f ps off the mean, %.1f before" \
     [$leaf getName] [llength $names] [$best getName] $best_error [worst_of $errors]]
+
+  # Delay an early leaf that found no later tap
+  # The input registers' leaves stand beside the clock pin, where every tap
+  # within reach is as early as their own (18 to 20 ps before the mean on
+  # run top-35). Such a leaf takes a buffer ahead of its own, of the size
+  # that brings its registers nearest the mean, or none if none does.
+  if {$best ne $original || [lindex [leaf_error $names $slow_mean $fast_mean] 0] > -8.0} {
+    continue
+  }
+  lassign [$buffer getLocation] x0 y0
+  set chosen ""
+  foreach master_name $clock_buffers {
+    set delay [odb::dbInst_create $block [[ord::get_db] findMaster $master_name] port_delay_[incr port_delay_index]]
+    set delay_net [odb::dbNet_create $block port_delay_[set port_delay_index]_net]
+    $delay_net setSigType CLOCK
+    [$delay findITerm A] connect $original
+    [$delay findITerm Y] connect $delay_net
+    $delay setLocation $x0 $y0
+    $delay setPlacementStatus PLACED
+    $input disconnect
+    $input connect $delay_net
+    retime_tree
+    set trial [worst_of [leaf_error $names $slow_mean $fast_mean]]
+    $input disconnect
+    $input connect $original
+    [$delay findITerm A] disconnect
+    [$delay findITerm Y] disconnect
+    odb::dbInst_destroy $delay
+    odb::dbNet_destroy $delay_net
+    if {$trial < $best_error} {
+      set chosen $master_name
+      set best_error $trial
+    }
+  }
+  if {$chosen ne ""} {
+    set delay [odb::dbInst_create $block [[ord::get_db] findMaster $chosen] port_delay_[incr port_delay_index]]
+    set delay_net [odb::dbNet_create $block port_delay_[set port_delay_index]_net]
+    $delay_net setSigType CLOCK
+    [$delay findITerm A] connect $original
+    [$delay findITerm Y] connect $delay_net
+    $delay setLocation $x0 $y0
+    $delay setPlacementStatus PLACED
+    $input disconnect
+    $input connect $delay_net
+  }
+  retime_tree
+  puts [format "Port registers: leaf %s behind %s, %.1f ps off the mean" \
+    [$leaf getName] [expr {$chosen eq "" ? "no buffer" : "a $chosen"}] [worst_of [leaf_error $names $slow_mean $fast_mean]]]
 }
 
 repair_clock_nets
