@@ -37,7 +37,10 @@ spreads from 66.3 ps after the tree to 192.8 ps at global route. Commit
 a4f04d2 aligns the port registers' clock leaves and places the `irq`
 register with the rest of its domain: in run top-36 the tree puts all 114
 `hclk` registers within 2.5 ps (224.1 ps off on top-32's routed layout).
-Its global route was not finished when these figures were written.
+At global route after repair, top-36 reads -389.0 ps at SS and +11.6 ps hold
+at FF, led by tracker B's loop filter: both trackers are stretched about
+130 um either side of the spine centre, where the plan puts them, and nothing
+in the floorplan holds them there yet.
 
 ## Targets and measured results
 
