@@ -74,7 +74,7 @@ specification's uncertainty, on extracted parasitics after routing.
 | SLVT share | at most 28% | tile 20.2%, top's own 8.5%, whole block 18.6% | SLVT share script, runs tile-06, top-19 |
 | bit-slice registers on their sites | within one row, in bit order | 1,252 of 1,252 on the routed tile | run tile-05 |
 | static IR drop | 1.0% tile, 2.0% top | tile within 1.0%; top 1.62% on VDD and 1.73% on VSS with bumps every 50 um and the mesh stage | sign-off of each level, runs tile-06 and top-31 |
-| sign-off | SIGNOFF PASS at both levels | tile **SIGNOFF PASS** (28 checks, tile-06, run again from the checkout of commit d501443 with the same figures); top **SIGNOFF FAIL** on top-31's main routing rounds: 20 checks pass; routing, DRC and LVS fail on the router's markers, setup fails, slew and the die area stay open, and the recorded figures, which had moved since top-19, were recorded anew | sign-off runs, figures in `runs/signoff.csv` |
+| sign-off | SIGNOFF PASS at both levels | tile **SIGNOFF PASS** (28 checks, tile-06, run again from the checkouts of commit d501443 and of commit 5808b4a, the latter one comment apart in the top's RTL, with the same figures); top **SIGNOFF FAIL** on top-31's main routing rounds: 20 checks pass; routing, DRC and LVS fail on the router's markers, setup fails, slew and the die area stay open, and the recorded figures, which had moved since top-19, were recorded anew | sign-off runs, figures in `runs/signoff.csv` |
 
 ## Closed and open
 
